@@ -228,10 +228,84 @@ foreach bterm [$block getBTerms] {
 }
 
 # Keep the head stream pins below the anchor table and the south pins east of the box row
+# The six clock pins stand together in a 6 um span of the south edge, as near
+# the middle of the die as the box row allows.
+set clock_ports {clk pclk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+set south [lmap name $south {if {$name in $clock_ports} continue; set name}]
 set west_top [expr {$table_y - $halo}]
 set south_left [expr {$row_right + $halo}]
+set clock_x [expr {max($south_left + 5.0, min($die_width / 2, $core_right - 15.0))}]
 set_io_pin_constraint -pin_names $west -region left:[format %.3f $core_bottom]-[format %.3f $west_top]
 set_io_pin_constraint -pin_names $east -region right:*
+set_io_pin_constraint -pin_names $clock_ports -region bottom:[format %.3f [expr {$clock_x - 3.0}]]-[format %.3f [expr {$clock_x + 3.0}]]
 set_io_pin_constraint -pin_names $south -region bottom:[format %.3f $south_left]-[format %.3f $core_right]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-puts "floorplan: pins [llength $west] west, [llength $east] east, [llength $south] south"
+puts "floorplan: pins [llength $west] west, [llength $east] east, [expr {[llength $south] + [llength $clock_ports]}] south"
+
+# Place the clock muxes together above the clock pins and fix them
+# In capture all four groups run from scan_clk0 through the test muxes and the
+# group muxes, and in func from clk through the group muxes alone. With the
+# nine muxes side by side, the nets between pins and muxes are equally short
+# in every mode, so the groups balanced behind the muxes in func stay
+# balanced in capture. On r08 the placer spread the group muxes over the core
+# and the group means lay 111 ps apart in capture against 31 ps in func.
+set pin_x {}
+foreach name $clock_ports {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set mux_centre [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+set mux_rows [list \
+  [lmap group {0 1 2 3} {string cat "u_clock_reset/gen_group\\\[$group\\\].u_test_mux/u_mux"}] \
+  [lmap group {0 1 2 3} {string cat "u_clock_reset/gen_group\\\[$group\\\].u_group_mux/u_mux"}] \
+  [list u_clock_reset/u_pclk_mux/u_mux]]
+set rows_by_y [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set row_index 0
+set site_dbu [to_dbu $site_width]
+foreach names $mux_rows {
+  # Take the next row above the pins that spans the centre
+  while {1} {
+    if {$row_index >= [llength $rows_by_y]} {
+      error "floorplan: no row above the clock pins for the clock muxes"
+    }
+    lassign [lindex $rows_by_y $row_index] row_y row
+    incr row_index
+    set row_box [$row getBBox]
+    if {[$row_box xMin] <= $mux_centre - [to_dbu 2] && [$row_box xMax] >= $mux_centre + [to_dbu 2]} break
+  }
+  # Find the cells already in the row, the tap cells
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] == $row_y} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set width 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "floorplan: clock mux $name not found"
+    }
+    set width [expr {$width + [[$inst getMaster] getWidth] + $site_dbu}]
+  }
+  set x [expr {[$row_box xMin] + (($mux_centre - $width / 2 - [$row_box xMin]) / $site_dbu) * $site_dbu}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set cell_width [[$inst getMaster] getWidth]
+    # Step past any tap cell in the way
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span left right
+      if {$x < $right && $x + $cell_width > $left} {
+        set x [expr {[$row_box xMin] + (($right - [$row_box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x [expr {$x + $cell_width}]]
+    puts [format "floorplan: %-44s at %.3f %.3f" $name [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+    set x [expr {$x + $cell_width + $site_dbu}]
+  }
+}

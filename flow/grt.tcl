@@ -8,7 +8,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* DFFLQN*}
 # The router's extra iterations took two minutes each on r07 and had not
 # cleared the overflow after 13, so they are bounded to 5, and what is left is
 # reported and handed to the detailed router.
+# On r08, with 0.25 on every layer, the overflow lay on M6 (365 edges) and
+# M4 (182), the horizontal layers that carry the clock nets, at a quarter of
+# their capacity used overall, and 0.15 everywhere left 116 edges. Those two
+# layers keep 0.10, the others 0.25.
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
 set_routing_layers -signal M2-M7 -clock M4-M7
 pin_access
 tee -variable route_log "global_route -congestion_iterations 5 -allow_congestion -verbose -congestion_report_file $reports/grt_congestion.rpt"
