@@ -8,8 +8,8 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 OPENROAD  := BUILD_DIR=$(BUILD) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan scan pdn place stitch cts hold-shift hold-capture grt route final gds \
-        ir-estimate ir-shift clock-report bumps views check-final scan-shift-final signoff \
+.PHONY: synth floorplan scan pdn place stitch cts hold-shift hold-capture grt route eco final gds \
+        ir-estimate ir-shift clock-report bumps views check-final scan-shift-final scan-shift-fail-once signoff \
         congestion checks check-floorplan check-vt check-scan scan-groups scan-shift xcheck ci clean
 
 # Stage stamps
@@ -108,8 +108,12 @@ grt: hold-capture
 route: grt
 	$(call stage,route,$(BUILD)/grt.odb flow/route.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/route.odb,$(call run,route,grt))
 
-final: route
-	$(call stage,final,$(BUILD)/route.odb flow/final.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/final.odb $(BUILD)/final.v,$(call run,final,route))
+# Timing ECO on the routed database, on its extracted wires
+eco: route
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/eco.odb,$(call run,eco,route))
+
+final: eco
+	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/final.odb $(BUILD)/final.v,$(call run,final,eco))
 
 # Stream out the routed layout with the kit's cell layouts
 # The macros have no layout in the kit and stay empty cells.
@@ -195,6 +199,16 @@ check-final: final
 
 scan-shift-final: final
 	scripts/scan_shift_sim.sh $(BUILD)/final.v $(CHAINS)
+
+# The shift simulation is seen to fail once, on a copy of the chain
+# definition with the first two flops of chain 0 swapped
+scan-shift-fail-once: final
+	python3 tests/scan/swap_chain.py $(CHAINS) $(BUILD)/chains_swapped.csv
+	OUT=$(abspath $(BUILD))/scan_sim_swapped scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/chains_swapped.csv \
+	  > $(BUILD)/scan_shift_swapped.log 2>&1 || true
+	tail -n 3 $(BUILD)/scan_shift_swapped.log
+	tail -n 1 $(BUILD)/scan_shift_swapped.log | grep -q '^SCAN SHIFT FAIL$$'
+	@echo "scan-shift-fail-once: the simulation failed on the swapped chain, as it must"
 
 # Full sign-off from a clean checkout: the layout, the own scripts, then the command
 signoff:

@@ -623,6 +623,12 @@ or MY. The keep-out, 30 x 30 um, is centred at half the width and a third of
 the height down from the north edge. It carries a placement blockage and
 routing blockages on M1 to M5.
 
+The six clock pins share a 6 um span of the south edge, just east of the box
+row. The floorplan stage places the four test muxes, the four group muxes and
+the ``pclk`` mux side by side in the three rows above those pins and fixes
+them, so the nets from the pins to the muxes are equally short and the
+balance built behind the group muxes holds in every mode.
+
 Signals and clocks route on M2 to M7. The grid has M1 and M2 rails, M5 and M6
 straps on a 2.7 um pitch, M7 straps, and pairs of M8 and M9 straps every
 6.25 um. The bumps stand on a 50 um pitch over the block, with VDD and VSS
