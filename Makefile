@@ -135,7 +135,7 @@ check-scan: stitch
 scan-groups: synth
 	python3 scripts/scan_groups.py $(BUILD)/synth.v
 
-# The shift simulation compiles for about 12 minutes, so CI leaves it out
+# The shift simulation compiles in about 3 minutes
 scan-shift: stitch
 	scripts/scan_shift_sim.sh $(BUILD)/scan_stitch.v $(CHAINS)
 
@@ -201,12 +201,18 @@ scan-shift-final: final
 	scripts/scan_shift_sim.sh $(BUILD)/final.v $(CHAINS)
 
 # The shift simulation is seen to fail once, on a copy of the chain
-# definition with the first two flops of chain 0 swapped
-scan-shift-fail-once: final
+# definition with the first two flops of chain 0 swapped. It passes only
+# when the simulation ran and reported those two positions, so a netlist
+# that is missing or does not compile fails it too. make signoff runs it on
+# the final netlist, CI on the stitched one.
+SCAN_NETLIST ?= $(BUILD)/final.v
+scan-shift-fail-once:
 	python3 tests/scan/swap_chain.py $(CHAINS) $(BUILD)/chains_swapped.csv
-	OUT=$(abspath $(BUILD))/scan_sim_swapped scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/chains_swapped.csv \
+	OUT=$(abspath $(BUILD))/scan_sim_swapped scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(BUILD)/chains_swapped.csv \
 	  > $(BUILD)/scan_shift_swapped.log 2>&1 || true
-	tail -n 3 $(BUILD)/scan_shift_swapped.log
+	grep -E "MISMATCH|SCAN SHIFT" $(BUILD)/scan_shift_swapped.log | head -n 6
+	grep -q "^scan_shift: MISMATCH first load, chain 0 position 0:" $(BUILD)/scan_shift_swapped.log
+	grep -q "^scan_shift: MISMATCH first load, chain 0 position 1:" $(BUILD)/scan_shift_swapped.log
 	tail -n 1 $(BUILD)/scan_shift_swapped.log | grep -q '^SCAN SHIFT FAIL$$'
 	@echo "scan-shift-fail-once: the simulation failed on the swapped chain, as it must"
 

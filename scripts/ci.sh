@@ -36,6 +36,8 @@ step "sign-off lock, design, bench, coverage and mutants" \
   signoff run signoff/mariestad_nms.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step "four-state reset check" scripts/reset_xcheck.sh rtl
 step "synthesis through global placement, integration checks, scan chains" make ci
+step "scan shift and capture simulation on the stitched netlist" make scan-shift THREADS=4
+step "scan shift simulation fails on a swapped chain" make scan-shift-fail-once SCAN_NETLIST=build/flow/scan_stitch.v
 step "early sign-off on the placed database" early_signoff
 step "floorplan and scan targets" python3 scripts/check_floorplan.py --def build/flow/place.def
 step "Vt mix" python3 scripts/check_vt.py --def build/flow/place.def

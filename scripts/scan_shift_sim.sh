@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 netlist=$(realpath "${1:-build/flow/scan_stitch.v}")
 chains=$(realpath "${2:-scan/mariestad_nms.chains.csv}")
-out=${OUT:-/var/cache/mariestad_nms/scan/sim}
+out=${OUT:-$PWD/build/scan_sim}
 seed=${SEED:-1}
 threads=${THREADS:-4}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
@@ -101,10 +101,13 @@ with open(f"{out}/scan_chains.svh", "w") as svh:
     svh.write(f"localparam logic [FLOPS-1:0] GROUP_HIGH = {packed([int(r['group']) >> 1 for r in flat])};\n")
     svh.write("logic [FLOPS-1:0] data_probe;\n")
     svh.write("logic [FLOPS-1:0] clock_probe;\n")
+    svh.write("logic [FLOPS-1:0] state_probe;\n")
     for index, row in enumerate(flat):
         name = row["instance"]
         svh.write(f"assign data_probe[{index}] = dut.\\{name} .D;\n")
         svh.write(f"assign clock_probe[{index}] = dut.\\{name} .CLK;\n")
+        # The scan flops have only QN, so the state is its complement
+        svh.write(f"assign state_probe[{index}] = ~dut.\\{name} .QN;\n")
 print(f"scan_shift: {len(chains)} chains, {flops} flops, longest {max(lengths)}")
 EOF
 

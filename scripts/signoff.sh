@@ -36,7 +36,7 @@ step "bump feed points" make bumps
 step "floorplan, Vt and scan targets on the final layout" make check-final
 step "clock skew and insertion delay" make -j 2 clock-report
 step "scan shift and capture simulation on the final netlist" make scan-shift-final
-step "scan shift simulation fails on a swapped chain" make scan-shift-fail-once
+step "scan shift simulation fails on a swapped chain" make scan-shift-fail-once SCAN_NETLIST=build/flow/final.v
 step "four-state reset check" make xcheck
 step "sign-off command" signoff_command
 

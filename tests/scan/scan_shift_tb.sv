@@ -129,6 +129,25 @@ module scan_shift_tb;
     return INVERSION[BASE[chain] + position];
   endfunction
 
+  // Compare every flop's state with what a load of a pass puts at its position
+  // A chain definition whose order differs from the netlist's fails here
+  // even where the flops are not clocked in capture.
+  task automatic check_state(input slice_t drive [DEPTH], input string pass);
+    logic want;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int flop = 0; flop < LENGTH[chain]; flop++) begin
+        want = drive[DEPTH - 1 - flop][chain] ^ inversion_of(chain, flop);
+        if (state_probe[BASE[chain] + flop] !== want) begin
+          misses++;
+          if (misses <= 20) begin
+            $display("scan_shift: MISMATCH %s load, chain %0d position %0d: state %b, expected %b",
+                     pass, chain, flop, state_probe[BASE[chain] + flop], want);
+          end
+        end
+      end
+    end
+  endtask
+
   function automatic int group_of(int flop);
     return {GROUP_HIGH[flop], GROUP_LOW[flop]};
   endfunction
@@ -160,6 +179,7 @@ module scan_shift_tb;
     randomize_pass(drive_first);
     $display("scan_shift: loading the first pattern");
     shift_pass(drive_first, seen_first);
+    check_state(drive_first, "first");
 
     // Shift a second pattern in while the first comes out
     randomize_pass(drive_second);
@@ -183,7 +203,8 @@ module scan_shift_tb;
         loaded[BASE[chain] + flop] = drive_second[DEPTH - 1 - flop][chain] ^ inversion_of(chain, flop);
       end
     end
-    $display("scan_shift: shift check done, %0d mismatches", misses);
+    check_state(drive_second, "second");
+    $display("scan_shift: shift and load checks done, %0d mismatches", misses);
 
     // Capture one cycle on scan_clk0 in every group
     $display("scan_shift: capture");
