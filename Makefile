@@ -112,8 +112,11 @@ route: grt
 eco: route
 	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/eco.odb,$(call run,eco,route))
 
-final: eco
-	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/final.odb $(BUILD)/final.v,$(call run,final,eco))
+# ECO=0 takes the final database straight from detailed routing
+ECO ?= 1
+FINAL_INPUT := $(if $(filter 1,$(ECO)),eco,route)
+final: $(FINAL_INPUT)
+	$(call stage,final,$(BUILD)/$(FINAL_INPUT).odb flow/final.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/final.odb $(BUILD)/final.v,$(call run,final,$(FINAL_INPUT)))
 
 # Stream out the routed layout with the kit's cell layouts
 # The macros have no layout in the kit and stay empty cells.
