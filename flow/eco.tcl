@@ -11,7 +11,7 @@ set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* DFFLQN*}
-set setup_margin 5
+set setup_margin 15
 set hold_margin 5
 
 # Extract the routed wires and read them for both corners
@@ -37,7 +37,24 @@ puts [format "eco: before, extracted: setup WNS %.1f ps, hold WNS %.1f ps" $setu
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/eco_hold_before.rpt
 
-if {$setup >= 0 && $hold >= 0} {
+# Find the input ports that meet logic with no buffer between
+# Sign-off wants a buffer behind every digital port. Placement buffers the
+# ports, but not the clock ports, whose nets CTS and the clock mux placement
+# take over, nor the scan inputs that the scan stage connects later.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set sinks [$net getITerms]
+  if {[llength $sinks] == 0} continue
+  set first_master [[[lindex $sinks 0] getInst] getMaster]
+  if {[llength $sinks] == 1 && [string match BUF* [$first_master getName]]} continue
+  lappend unbuffered $bterm
+}
+puts "eco: [llength $unbuffered] input ports without a buffer: [lmap b $unbuffered {$b getName}]"
+
+if {$setup >= 0 && $hold >= 0 && [llength $unbuffered] == 0} {
   puts "eco: nothing to repair"
   return
 }
@@ -49,9 +66,44 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair on the extracted wires
+# Buffer those ports, each with one buffer beside its pin
+foreach bterm $unbuffered {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list $x $y] -buffer_name eco_port_$name -net_name eco_port_${name}_net
+}
+
+# Repair slew and capacitance on the extracted wires
+# The func constraints hold scan_en and test_mode constant, and repair leaves
+# a constant net alone, so on r10 test_mode stood unbuffered across the die
+# (1.3 ns of slew at the SRAM wrappers). The case analysis is lifted for this
+# repair only.
+unset_case_analysis [get_ports {scan_en test_mode}]
+if {[catch {repair_design} message]} {
+  puts "eco: WARNING repair_design on the extracted wires stopped: $message"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Repair on the global router's wires
+# The resizer estimates the nets that it changes from global routes, and on
+# the routed database read alone it found none (RSZ-0074 on r10), so the
+# design is routed globally again with the settings of the global-route stage
+# and every net is estimated from those routes. On r10 they read setup 8 ps
+# better than extraction after detailed routing, which the setup margin covers.
 remove_fillers
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
+lassign [slacks] setup hold
+puts [format "eco: before, global routes: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
 global_route -start_incremental
+
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 
@@ -124,9 +176,5 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 puts "eco: $violations violations left by the router"
 
-# Time the result on its own extracted wires
-extract_routed $build/eco_after.spef
-lassign [slacks] setup hold
-puts [format "eco: after, extracted: setup WNS %.1f ps, hold WNS %.1f ps" $setup $hold]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast > $reports/eco_hold.rpt
+# The routed result is timed by sign-off on its own extraction, and by the
+# hand-off views (make views), so the stage does not extract it again.

@@ -15,9 +15,16 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
-# Show the lower routing layers, which carry the signal wires, not the straps above
+# Show M3 and M4, which carry most signal wires and no straps, in strong colours
+colours = {"M2": 0x3060E0, "M3": 0xE03030, "M4": 0x20A040, "M5": 0xE09020, "M6": 0x9040C0, "M7": 0x20B0C0}
+view.set_config("text-visible", "false")
 for layer in view.each_layer():
-    layer.visible = re.search(r"\bM[2-4] drawing", layer.name) is not None
+    match = re.search(r"\b(M[34]) drawing", layer.name)
+    layer.visible = match is not None
+    if match:
+        layer.fill_color = colours[match.group(1)]
+        layer.frame_color = colours[match.group(1)]
+        layer.dither_pattern = 0
 
 # Fit the die and write the picture
 die = view.active_cellview().cell.dbbox()

@@ -242,15 +242,18 @@ module mariestad_nms_tb;
     end
 
     // Check held output
-    if (out_stalled) begin
+    // In test mode the box port carries no function, and with rst_n released
+    // there the output register shows whatever state it holds (a random start
+    // on a netlist), so the output checks run in functional mode only.
+    if (out_stalled && test_mode === 1'b0) begin
       if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell while m_axis_tready was low");
       else if ({m_axis_tlast, m_axis_tdata} !== out_held) fail("m_axis_tdata changed while stalled");
     end
-    out_stalled = (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1);
+    out_stalled = (test_mode === 1'b0 && m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1);
     out_held = {m_axis_tlast, m_axis_tdata};
 
     // Compare accepted boxes
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && test_mode === 1'b0) begin
       if (expected_q.size() == 0) begin
         fail($sformatf("unexpected box %032h last %0b", m_axis_tdata, m_axis_tlast));
       end else begin
