@@ -112,8 +112,11 @@ route: grt
 eco: route
 	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/eco.odb,$(call run,eco,route))
 
-# ECO=0 takes the final database straight from detailed routing
-ECO ?= 1
+# ECO=1 puts the timing ECO stage between detailed routing and the final
+# database. It is off by default: on r10 its detailed route, after the
+# stage's own global route of every net, stood at 1.4 million violations
+# at 30% of its first iteration, and was stopped (see runs/r10_clock_muxes.rst).
+ECO ?= 0
 FINAL_INPUT := $(if $(filter 1,$(ECO)),eco,route)
 final: $(FINAL_INPUT)
 	$(call stage,final,$(BUILD)/$(FINAL_INPUT).odb flow/final.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/final.odb $(BUILD)/final.v,$(call run,final,$(FINAL_INPUT)))

@@ -6,6 +6,15 @@
 # cells are legalized, the wires of every net whose pins changed or moved are
 # destroyed and routed again along incremental global guides, and the rows
 # are filled again. With nothing negative the database passes unchanged.
+#
+# Not yet in the default flow (make final ECO=1 runs it). On r10, extraction
+# read setup -47.6 ps and hold -0.1 ps. After the port buffers and the slew
+# repair the global-route estimate read setup +32.2 ps but hold -73.5 ps
+# (not yet traced; buffers on gated clock nets are the first suspect), and
+# hold repair with 2% of buffers left -24.7 ps. The detailed route after it
+# stood at 1,397,664 violations at 30% of its first iteration and was
+# stopped. Its cause is not yet known either; the stage's global route of
+# every net, with the old wires kept, is the first suspect.
 
 set reports $build/reports
 file mkdir $reports

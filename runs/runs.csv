@@ -9,3 +9,7 @@ r05b,573bde6,place,-994.3,-1285149,-13.2,,,12169
 r06,34d3368,place,-6.6,-86.7,-13.3,0,,12213
 r07,4f0f0fd,cts,-64.9,-937.4,1.9,,,12281
 r08,4f0f0fd,grt,-6.5,-6.5,-13.6,588,,14063
+r10,0a3ebee,place,-4.5,-5.8,-14.4,,,12297
+r10,0a3ebee,cts,-8.1,-8.2,8.0,,,
+r10,0a3ebee,grt,-39.1,-1239.0,10.1,23,,
+r10,0a3ebee,route,-47.6,-893.8,-11.3,,0,13672

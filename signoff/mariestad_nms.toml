@@ -139,3 +139,13 @@ reason = "quasi-static request fields and configuration, held from before the re
 scheme = "qualified"
 from = ["u_config_sync.xrdata", "u_config_sync.xerr"]
 reason = "the answer to a request, held from before the acknowledge rises until the next request; the APB side takes it only on the synchronized acknowledge"
+
+# In test mode every reset output follows its pin, past the synchronizers, as
+# the specification's clocking section says; the capture constraints hold
+# rst_n and presetn released, and the tester keeps them steady through shift
+# and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["capture"]
+reason = "the test-mode reset bypass: the pins drive the synchronous resets directly, and the tester holds them steady around every capture edge"
