@@ -147,3 +147,45 @@ routed database; none reached a database:
 
 The stage stays in the repository, off by default (``ECO ?= 0``), and the
 sign-off figures are those of the database straight from routing.
+
+Own checks on the final layout
+------------------------------
+
+Run on the final database and netlist while the sign-off runs went on:
+
+- ``make check-final``: floorplan, utilization 51.0% (13,877 um2 of cells in
+  27,211 um2), SLVT 5.0% of 107,475 cells, chain check: pass.
+- ``make scan-shift-final``: pass, 0 mismatches; 2,288, 1,869, 1,362 and
+  1,370 flops clocked in capture by group. ``make scan-shift-fail-once``:
+  the swapped definition fails at chain 0 positions 0 and 1, as it must.
+- ``make ir-shift``: 1.04% on VDD and 0.99% on VSS at 1.25 times
+  39.58 mW, against 3%: pass.
+- ``make clock-report`` on the slow extraction::
+
+     func, SS:     g0 391.9  g1 395.8  g2 409.2  g3 412.7   spread 20.9 ps   PASS
+     func, FF:     spread 19.0 ps   PASS
+     capture, SS:  g0 422.9  g1 427.6  g2 443.7  g3 443.9   spread 21.0 ps   PASS
+     capture, FF:  spread 18.7 ps   PASS
+
+  The nine muxes beside the clock pins brought capture from 111.0 ps (r08)
+  to 21.0 ps. Skew inside a group reaches 120 ps (g3), and the kept-list
+  macro ``u_kept1`` is clocked 71.7 ps ahead of its group's mean.
+
+Sign-off runs 2 and 3
+---------------------
+
+Run 2, with the entries and the bench correction that run 1 called for, gave
+SIGNOFF FAIL with 26 checks passing, gatesim (22 of 22), structure, sdc,
+mutants, coverage and bench among them. Crossings now passed in func but
+failed in capture: in test mode each reset follows its pin past the
+synchronizers, so ``rst_n`` and ``presetn`` reach 1,497 flops directly. A
+capture-mode entry of scheme "other" lists that bypass, and crossings then
+passed alone (``--only crossings``). Run 3 ran in full with that entry.
+
+Run 3 ended::
+
+   SIGNOFF OPEN mariestad_nms (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, record
+
+What was not run: ``make views`` beyond the slow corner, ``make signoff``
+from a clean checkout in one go, and the DRC deck on the windows outside
+sign-off's sample of 94 of 468.

@@ -9,41 +9,49 @@ tracker as one score-ordered list on a 128-bit AXI4-Stream. Configuration is
 on APB. The block is flat, in ASAP7 at 1.0 GHz, with eleven SRAM macros, full
 scan on four shift-clock groups, and clock gating.
 
-![Placed floorplan](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-Run r08 after the clock trees, repair and global routing, drawn by
-`scripts/layout_picture.py` from its DEF: macros in dark grey, the keep-out
-hatched in red, and the cells coloured by unit (decoder light blue, input
-orange, heaps green, suppressor vermilion, engines pink, merger yellow,
-configuration grey). No detailed-routed layout exists yet.
+The routed GDS of run r10, drawn by `scripts/gds_picture.py` with M3 in red
+and M4 in green: the anchor table in the north-west corner, the four heap
+macros in two columns east of it, the four candidate-box macros in the south
+row, the two kept-list macros east of the keep-out (the empty square), and
+the clock pins with their nine muxes just east of the box row.
 
-The block is **not signed off**, and `signoff run` has not run on a routed
-layout: run r08 (frozen RTL of commit 4f0f0fd, flow of commit 07e1f73) built
-the clock trees, the test-mode hold repair and global routing, and its
-detailed routing stopped on a kept-list macro pin that lay off the M4 tracks
-(see Status). The table
-gives each target against the latest figure, with its run and commit. Timing
-figures at global route use the router's estimated wires, not extraction.
+The block is **not signed off**. Run r10 (frozen RTL of commit 4f0f0fd, flow
+stages of commit 0a3ebee, `make gds THREADS=10 PLACE_REPAIR_TIMING=1`) is the
+first full-size layout routed to GDS, with no router violation, and `signoff
+run` ran in full on it three times: run 1 with the configuration of commit
+3c3ce89 (SIGNOFF FAIL), run 2 with the crossing, structure and port entries
+and the bench correction that run 1 called for (SIGNOFF FAIL, on the
+capture-mode reset bypass alone), and run 3 with the configuration of commit
+fccd99b, which lists that bypass: SIGNOFF OPEN, 27 checks passed, slack,
+clocks and electrical open, and frozen, antenna, levels and record not
+applicable. Every remaining miss has a row with its figure in
+`signoff/pending`. The table gives each target
+against the figure measured on r10; timing comes from sign-off's own
+extraction at each corner, and every figure that involves the SRAMs rests on
+their typical-only views and is an estimate.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured on r10 | Source |
 |---|---|---|---|
-| Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | after global route: WNS -6.5 ps, TNS -6.5 ps (one endpoint), propagated clocks | r08, 07e1f73 |
-| Hold, func | SS and FF, 8 ps uncertainty | after global route: WNS -13.6 ps at FF, a shift link seen in func (Q to SI of two heap flops) | r08, 07e1f73 |
-| Shift mode | setup and hold at SS and FF | after its hold repair: hold +15.0 ps, setup +1,491 ps (placement parasitics) | r08, 07e1f73 |
-| Capture mode | setup and hold at SS and FF | after its hold repair: hold +14.8 ps, setup +1,405 ps (placement parasitics) | r08, 07e1f73 |
-| Clock trees | four group trees of `clk` at one insertion delay | func: group means 529 to 560 ps at SS, spread 31.1 ps (16.6 ps at FF) against the specification's 30 ps, a miss; capture: spread 111.0 ps at SS and 73.0 ps at FF, a miss; skew inside a group 43 to 83 ps | r08 after global route, 07e1f73 |
-| Placed instances | about 50,000 (estimate), 100,000 planned ceiling | 94,709 cells at placement, 110,012 after the tree and repair | r07 and r08, 4f0f0fd |
-| Utilization | 54% of the area outside macros, halos and keep-out | 51.4% after global route (cell area 12,281 um2 placed, 14,063 um2 after the tree and repair, a growth of 1.145) | r08, 07e1f73 |
-| SLVT share | at most 32% of cells | 5.6% | r08, 07e1f73 |
-| Routing layers | signals M2 to M7, M8 and M9 power only | global route on M2 to M7, 588 overflowed edges, at most 2 on an edge; detailed route not finished | r08, 07e1f73 |
-| Static IR, func | 2.4% (3% at 1.25 times power) | estimate 2.58% VDD, 2.21% VSS after global route, vectorless at 0.2 activity (an estimate, typical-only SRAM views), a miss of the estimate | r08, 07e1f73 |
-| Static IR, shift | 3% at 1.25 times shift power | 1.17% VDD, 0.99% VSS at 1.25 times (39.98 mW at 1x), after global route with placement-estimated wires, random scan data (an estimate, typical-only SRAM views) | r08, 1cc3471 (`flow/ir_shift.tcl`) |
-| Scan | 16 chains within 5%, no group over 27% | 16 chains of 634 to 635 flops, 3 lockup latches; groups 23.5 to 26.4%; chain check passes | r07, 4f0f0fd |
-| Decoder rate | at least 1,990 anchors per 1,000 cycles | 2,000 | bench run workload, 4f0f0fd |
-| Heap insertion | at most 16 cycles | 14.02 | bench run flood, 4f0f0fd |
-| Coverage | 90% of lines and of branches | 99.8% and 99.7%, in CI | signoff coverage, 4f0f0fd |
-| Mutants | 26 of 30 and 14 of 20 in control logic | 29 of 30 and 19 of 20 | signoff mutants, 4f0f0fd |
-| Sign-off | SIGNOFF PASS | not run on a routed layout | open |
+| Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | SS: WNS -47.6 ps, 63 endpoints, -893.8 ps in all (a miss); TT +130.3 ps; FF +186.2 ps | sign-off runs 1 to 3 |
+| Hold, func | SS, TT and FF, 8 ps uncertainty | +0.4 ps SS, +5.6 ps TT, +2.1 ps FF | sign-off |
+| Shift mode | setup and hold at SS, TT and FF | setup +1,397 ps; hold -11.3 ps at SS from the unbuffered `scan_in[7]` (a miss), +2.0 ps TT, +1.5 ps FF | sign-off |
+| Capture mode | setup and hold at SS, TT and FF | setup +1,403 ps; hold -2.9 ps at SS from `scan_in[7]` (a miss), +4.3 ps TT, +0.5 ps FF | sign-off |
+| Clock trees | four group trees of `clk` at one insertion delay, group means within 30 ps | group-mean spread 20.9 ps at SS and 19.0 ps at FF in func, 21.0 and 18.7 ps in capture (r08: 31.1 and 111.0 ps at SS); skew inside a group up to 120 ps; sign-off: mean clk arrival 402 ps at SS, port-register skew 40.8 ps (limit 50), clock slew 107 ps at TT on 47 heap queue flops (limit 60, a miss) | `make clock-report`, sign-off |
+| Placed instances | about 50,000 (estimate), 100,000 planned ceiling | 93,260 cells synthesized, 107,475 placed after the tree, repair and hold buffers | sign-off (size, placement) |
+| Utilization | 54% of the area outside macros, halos and keep-out | 51.0% (13,877 um2 of cells in 27,211 um2) | `scripts/check_floorplan.py` on the final DEF |
+| SLVT share | at most 32% of cells | 5.0% | `scripts/check_vt.py` on the final DEF |
+| Routing | signals on M2 to M7, M8 and M9 power only | M2 to M7, 730,879 um of wire, no router violation; DRC clean beyond the stock blocks' rule classes (deck on 94 of 468 windows); LVS clean (SRAMs as LEF pins) | sign-off |
+| Static IR, func | 2.4% at the workload's power | 0.79% VDD, 0.79% VSS at 83.35 mW on the dense-scene workload (estimate: SRAM power as given, 4 and 2 mW) | sign-off (power, ir) |
+| Static IR, shift | 3% at 1.25 times shift power | 1.04% VDD, 0.99% VSS at 1.25 times (39.58 mW at 1x: random scan data in all groups, 0.2 mW a macro), on the routed layout with typical Liberty (an estimate, typical-only SRAM views) | `make ir-shift` on the final layout |
+| Electrical | Liberty's and the SDC's slew and capacitance limits, a buffer behind every port | 359 pins over 0.32 ns at SS, `test_mode` unbuffered (1.33 ns); 4 ports without a buffer (a miss) | sign-off |
+| Scan | 16 chains within 5%, no group over 27% | 16 chains of 634 to 635 flops, 3 lockup latches; groups 23.5 to 26.4%; chain check passes on the final netlist; the shift simulation passes on the final netlist (0 mismatches; 2,288, 1,869, 1,362 and 1,370 flops clocked in capture by group) | `make check-final`, `make scan-shift-final` |
+| Decoder rate | at least 1,990 anchors per 1,000 cycles | 2,000 | sign-off bench, workload run |
+| Heap insertion | at most 16 cycles | 14.02 | sign-off bench, flood run |
+| Coverage | 90% of lines and of branches | passes (6 of 6 items), in CI | sign-off coverage |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20 (two survivors, listed below) | sign-off mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, record (a miss) | sign-off run 3 |
 
 The RTL is frozen at commit 4f0f0fd (see the specification's RTL freeze
 section). From then on an RTL change needs a reason from a report, a review
@@ -65,9 +73,12 @@ The test command, which CI runs on every landing:
 It runs the sign-off command's lock, design, bench, coverage and mutation
 checks, the four-state reset check, synthesis through global placement with
 the flow's own integration checks and the scan stitching and chain check, the
-early sign-off on the placed database, and the floorplan, scan and Vt targets.
-It ends with a line of passed and failed steps. A clean run takes about 35
-minutes on 15 cores. The stages can also be run one by one:
+scan shift simulation on the stitched netlist and its failure on a chain
+definition with two flops swapped, the early sign-off on the placed
+database, and the floorplan, scan and Vt targets. It ends with a line of
+passed and failed steps. A clean run took about 26 minutes on 15 cores
+beside a sign-off run (8 of 8 steps passed on commit fccd99b). The stages
+can also be run one by one:
 
 | Command | Result |
 |---|---|
@@ -77,6 +88,7 @@ minutes on 15 cores. The stages can also be run one by one:
 | `make cts` | clock trees, with setup and hold repair in func |
 | `make hold-shift`, `make hold-capture` | hold repair in the test modes |
 | `make grt`, `make route`, `make final` | global route with repair, detailed route on M2 to M7 with fill, final netlist |
+| `make final ECO=1` | the same with the timing ECO stage (`flow/eco.tcl`) on the routed database; not yet working, see Status |
 | `make gds` | GDS streamed out with the kit's cell layouts |
 | `make views` | hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC per mode, GDS, chains, IR maps) in `build/flow/views/` |
 | `make signoff` | everything above from a clean checkout, the own checks, then `signoff run` |
@@ -84,6 +96,7 @@ minutes on 15 cores. The stages can also be run one by one:
 | `make ir-estimate`, `make ir-shift` | static IR in func (vectorless estimate) and in shift |
 | `make check-final` | floorplan, utilization, Vt and scan targets on the final layout |
 | `make scan-shift-final` | shift and capture simulation through every chain of the final netlist |
+| `make scan-shift-fail-once` | the same simulation on a chain definition with two flops swapped, which must fail |
 | `scripts/reset_xcheck.sh rtl` | four-state reset check |
 | `signoff run signoff/mariestad_nms.toml --only design,bench --out build/so-bench` | the testbench on the RTL |
 
@@ -101,7 +114,7 @@ seen to fail on a bad input:
 | `scripts/check_floorplan.py` | outline, utilization, keep-out, pin edges, macro orientation, routing layers, scan groups | a DEF with one macro flipped to MX (`tests/cases/check_floorplan_bad.py`) |
 | `scripts/check_vt.py` | SLVT share of cells | the r05 placement, 32.8% |
 | `scripts/check_scan.py` | 16 chains within 5%, order, lockups, south pins | a chain definition with the instances of two positions swapped (`FAIL chain 0: netlist order differs from the definition`) |
-| `scripts/scan_shift_sim.sh` | shift through every chain and a capture cycle | the same swapped definition (run pending, see Status) |
+| `scripts/scan_shift_sim.sh` | shift through every chain, each flop's state after each load, and a capture cycle | the same swapped definition (`MISMATCH first load, chain 0 position 0`), in CI and in `make signoff`; before the state check was added the swapped definition passed |
 | `flow/ir_shift.tcl` | shift IR at 1.25 times shift power, random scan data, 0.2 mW a macro | `IR_SHIFT_LIMIT_PCT=0.5`, and a grid with its M8 straps removed |
 | `flow/clock_report.tcl` | group means within 30 ps, every sink clocked | r08's tree after hold repair, whose group means spread 31.2 ps at SS |
 | `scripts/bump_sources.py` | feed points on the M9 straps under each bump | a DEF without M9 straps |
@@ -115,41 +128,49 @@ Closed:
 - The full RTL at full size, frozen at commit 4f0f0fd.
 - The testbench passes under `signoff` on the RTL (eleven runs), with coverage
   and mutants over their bars; coverage and mutants run in CI.
-- Every stage from synthesis through global routing, each with its own
-  database: floorplan, scan swap, power grid, placement with repair, scan
-  stitching, clock trees with setup and hold repair, hold repair in shift and
-  capture, and global routing with repair. The detailed routing, fill, final
-  netlist and GDS stages and the hand-off views are written.
-- The shift constraints time each chain against the group of its first and
-  last flop, and the test modes see the same balance as func (the group
-  balancing buffers stand behind the muxes, and the pclk tree is balanced
-  from its mux).
+- Every stage from synthesis to GDS on the full-size design (r10): floorplan
+  with the macros on the M4 tracks and the nine clock muxes fixed above the
+  clock pins, scan swap, power grid, placement with repair, scan stitching,
+  clock trees balanced behind the group muxes, hold repair in shift and
+  capture, global routing (23 overflowed edges), detailed routing with decap
+  and filler fill (no violation), final netlist and GDS.
+- A full `signoff run` on the routed layout, three times. Routing, DRC, LVS,
+  grid, macros, placement, equivalence, RTL match, netlist structure,
+  crossings, the gate-level bench on both netlists, power, func IR drop,
+  constraints and exceptions pass.
+- The clock trees: the group means of `clk` lie within 21 ps of each other
+  in func and capture at both corners (`make clock-report`, six sessions).
+- The shift simulation passes on the stitched netlist and on the final netlist, and
+  fails on a chain definition with two flops swapped.
 - The own checks of the table above, and `make signoff` (`scripts/signoff.sh`),
   which runs them and the command.
 
 Open (each has a row in `signoff/pending`):
 
-- Detailed routing. On r08 the router stopped in its first iteration with
-  DRT-0255 (no path to `wd_in[101]` of the kept-list macro `u_kept0`): the
-  floorplan had put every macro's M4 pins between the M4 tracks. Commits
-  750eb14 and 8f4a2a9 place the macros on the tracks, and the run from that floorplan
-  (r09) has not yet reached routing. So the GDS, the final netlist, the SPEF,
-  the views and every sign-off check that reads them do not exist yet.
-- Func setup (-6.5 ps) and hold (-13.6 ps) after global route, to be closed
-  after routing by a scripted ECO.
-- The clk group means spread 31.1 ps at SS in func on r08, and 111 ps in
-  capture, over the specification's 30 ps. Commit ca3fe82 drives the group
-  muxes from `clk` directly and balances the groups behind them (func 12.1 ps
-  on r08's stitched database), but capture stays at 108.5 ps: placement
-  spread the four group muxes over 87 um of the core, far from the test
-  muxes at the south pins, so each unbuffered `test_clk` net has its own
-  length. The floorplan must place the nine clock muxes together beside the
-  clock pins, as the plan says, before the next tree is built.
-- The vectorless func IR estimate after global route reads 2.58% on VDD
-  against 2.4%; the sign-off figure, with the workload's activity, waits for
-  the routed layout.
-- Static IR of both modes on the routed layout; the figures above are
-  placement estimates.
+- Func setup at SS, -47.6 ps on 63 endpoints. The worst paths run from the
+  suppressor's `read_macro` select through a chain of eight buffers to
+  `mrd_data`, whose clock gate branch reaches its flops 91 ps before the
+  launching flop's clock; the gated branch is not balanced against the
+  branch of the launching flop.
+- Hold at SS in shift (-11.3 ps) and capture (-2.9 ps), both from the
+  unbuffered port `scan_in[7]`.
+- Slew: `test_mode` stands unbuffered across the die (1.33 ns), since every
+  repair after the tree saw it as a constant; 359 pins over 0.32 ns at SS.
+  `clk`, `scan_clk0`, `scan_in[7]` and `scan_in[13]` meet logic with no
+  buffer. 47 heap queue flops see 107 ps of clock slew at TT, behind clock
+  gates that drive them without a buffer.
+- The timing ECO stage (`flow/eco.tcl`, `make final ECO=1`) that should close
+  the four items above: its repair works on the router's estimate (setup
+  from -39 ps to +32 ps), but it lost hold on heap queue shift links
+  (-73.5 ps, repaired to -24.7 ps) and its detailed route stood at 1.4 million
+  violations at 30% of its first iteration. Neither cause is traced yet. The
+  port buffers and the `test_mode` repair belong in the tree stage as well.
+- The hand-off views of r10: only the slow corner's (`make views-slow`:
+  SPEF, Liberty, LEF, SDC) were written; `make views` has not run in full,
+  and `make signoff` has not run from a clean checkout in one go. Its steps
+  ran one by one on r10 (`make gds`, `make bumps`, `make check-final`, `make
+  clock-report`, `make scan-shift-final`, `make scan-shift-fail-once`, `make
+  ir-shift`, the reset check and `signoff run`).
 - The plan's rule that no unit instance holds over 10% of the scan flops: the
   anchor decoder holds 18%, the suppressor 14% and each heap 11%. The
   four groups still balance at 23.5 to 26.4%.
@@ -158,11 +179,13 @@ Known weaknesses:
 
 - The func and capture checks time the shift links (Q to SI), because the
   scan flop's check arc on SI has no condition that case analysis removes.
-  Hold repair pads them in every mode, about 4,000 buffers on r08.
-- The heap queues' clock gates stand about 200 ps ahead of their flops, which
-  eats into the enable paths from the candidate router.
-- The shift simulation has not yet been run on the r08 netlist, and its
-  failure on a bad chain definition has not been recorded.
+  Hold repair pads them in every mode, 8,012 buffers in r10's tree stage.
+- The heap queues' and the suppressor's clock gates stand well ahead of
+  their flops (91 ps on the worst setup path), which eats into the paths
+  they capture.
+- The bench compared box-port beats while `test_mode` was high, which failed
+  the gate-level crossing run from random starts; it now checks the box port
+  in functional mode only, so nothing checks that port in test mode.
 - Two mutants survive. Inverting bit 2 of the phase in the heaps' idle decode
   empties the heaps in MERGE instead of IDLE, and inverting the reset of the
   heap's full flag keeps the router from dropping early; neither changes any
@@ -172,6 +195,8 @@ Known weaknesses:
 - The overlap engine measures the intersection on an 8 x 8 lattice, so its
   area error is up to one lattice cell for each cell that the other box's edge
   crosses.
+- DRC ran on 94 of the die's 468 windows (sign-off's sample); the other
+  windows have not been checked.
 
 ## Repository
 
