@@ -105,12 +105,10 @@ hold-shift: grt
 hold-capture: hold-shift
 	$(call stage,hold_capture,$(BUILD)/hold_shift.odb $(HOLD_INPUTS),$(STAGE_SETTINGS),$(BUILD)/hold_capture.odb,MODE=capture OUTPUT=hold_capture $(call run,hold,hold_shift,hold_capture))
 
-# The router's memory grew from 4 to 40 GB within its first iteration on r10
-# at ten threads, the pattern of freed memory held in glibc's per-thread
-# arenas, so the arenas are capped for this stage.
-ROUTE_ARENAS ?= 4
+# The router's iterations are bounded by ROUTE_END_ITER (flow/route.tcl).
+ROUTE_END_ITER ?= 20
 route: hold-capture
-	$(call stage,route,$(BUILD)/hold_capture.odb flow/route.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ROUTE_ARENAS=$(ROUTE_ARENAS),$(BUILD)/route.odb,MALLOC_ARENA_MAX=$(ROUTE_ARENAS) $(call run,route,hold_capture))
+	$(call stage,route,$(BUILD)/hold_capture.odb flow/route.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER),$(BUILD)/route.odb,ROUTE_END_ITER=$(ROUTE_END_ITER) $(call run,route,hold_capture))
 
 # Timing ECO on the routed database, on its extracted wires
 eco: route

@@ -496,3 +496,91 @@ proc isolate_mixed_registers {groups master} {
   puts "clock_balance: $added tree nets that also feed buffers gave their registers a leaf of their own"
   return $added
 }
+
+# Delay the pclk tree to the insertion delay of the group trees
+# In capture every group, and the APB flops through their own mux, run from
+# scan_clk0, and in shift the APB flops share scan_clk2 with group 2, so the
+# paths between the two trees become paths of one clock. The APB tree is a
+# tenth of the size of a group tree and would reach its flops about 250 ps
+# earlier, which hold buffers on every such path would have to make up. A
+# chain of buffers behind its mux lines it up instead. The delays are counted
+# from the mux outputs, since in the test modes the clocks reach the muxes
+# alike, and in func the APB paths to the core are asynchronous. The tree
+# stage calls it on placement estimates; the global routing stage calls it
+# again on the global routes, since on r11 the group trees came out later
+# there and capture mode alone took 1,303 hold buffers, the worst on
+# u_apb_regs/xtab_addr[5] to u_config_sync/tab_addr[5] at -46.1 ps.
+proc mean_latency {clock} {
+  set latencies [::clock_arrival::latencies]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies $clock] {
+    set sum [expr {$sum + [dict get $corners slow]}]
+    incr count
+  }
+  return [expr {$sum / $count * 1e12}]
+}
+proc mux_arrival {pattern clock} {
+  set pin [get_pins -hierarchical $pattern]
+  if {[llength $pin] != 1} {
+    error "clock_balance: $pattern matches [llength $pin] pins"
+  }
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] $clock slow] * 1e12}]
+}
+proc apb_tree_shortfall {} {
+  set mux_sum 0.0
+  for {set group 0} {$group < 4} {incr group} {
+    set mux_sum [expr {$mux_sum + [mux_arrival u_clock_reset/gen_group*$group*.u_group_mux/u_mux/Y clk]}]
+  }
+  set group_tree [expr {[mean_latency clk] - $mux_sum / 4}]
+  set apb_tree [expr {[mean_latency pclk] - [mux_arrival u_clock_reset/u_pclk_mux/u_mux/Y pclk]}]
+  return [expr {$group_tree - $apb_tree}]
+}
+# stage names the buffers and the log lines; with routed set, each round
+# re-estimates on the global routes inside an incremental global route.
+proc delay_apb_tree {stage routed} {
+  set block [ord::get_db_block]
+  set apb_mux [$block findInst u_clock_reset/u_pclk_mux/u_mux]
+  set apb_root [[$apb_mux findITerm Y] getNet]
+  set delay_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  lassign [$apb_mux getLocation] mux_x mux_y
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set shortfall [apb_tree_shortfall]
+    set count [expr {int($shortfall / 18.0)}]
+    puts [format "%s: pclk tree %.1f ps shorter than the group trees, adding %d buffers" $stage $shortfall $count]
+    if {$count < 1} break
+    if {$routed} {
+      global_route -start_incremental
+    }
+    set loads [$apb_root getITerms]
+    set feed $apb_root
+    for {set index 0} {$index < $count} {incr index} {
+      set name "clkbuf_pclk_${stage}_delay_${round}_$index"
+      set buffer [odb::dbInst_create $block $delay_buffer $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $mux_x $mux_y
+      $buffer setPlacementStatus PLACED
+      set feed $net
+    }
+    foreach load $loads {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $feed
+    }
+    incr added $count
+    detailed_placement
+    if {$routed} {
+      global_route -end_incremental -allow_congestion
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  return $added
+}

@@ -106,6 +106,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {!$added} break
 }
 balance_leaves $group_roots 1000.0 18.0 $leaf_delay
+delay_apb_tree grt 1
 
 # Estimate every net again
 # The nets of the delay buffers taken out were destroyed in the database, and

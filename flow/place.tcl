@@ -7,6 +7,66 @@ file mkdir $reports
 # Keep the small and plain flops and the platform's barred sizes out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* DFFLQN*}
 
+# Keep global placement out of the channel between the heap RAM columns
+# On r11 the placer filled the 4 um of rows between the two heap columns with
+# register-file logic whose nets could leave only across the macros on M6.
+# Global routing overflowed there, and detailed routing still left 21 shorts
+# on M6 over heap 2's macro after fifteen iterations. A soft blockage over
+# each channel of at most 12 um between two heap RAMs keeps global placement
+# out of it; the legalizer may still put tree, repair and hold buffers there,
+# next to the macro pins that they serve. The channels of the anchor table
+# and of the candidate box row stay open: they hold the read logic of the
+# macros whose pins face them. Blocking them too (r12's first placement)
+# drove that logic east of the box row, and the box read data then crossed
+# the fourth box macro on M6: 3,007 overflowed edges after two rounds of
+# global routing, nearly all at x 130 to 160 um, y 0 to 80 um.
+set dbu [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set channel_limit [expr {12 * $dbu}]
+set channel_area 0.0
+set channels 0
+set heap_rams [lmap inst $macros {expr {[[$inst getMaster] getName] eq "fakeram7_256x32" ? $inst : [continue]}}]
+foreach first $heap_rams {
+  foreach second $heap_rams {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set boxes {}
+    # The second macro east of the first, facing it over a vertical channel
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    set low [expr {max([$a yMin], [$b yMin])}]
+    set high [expr {min([$a yMax], [$b yMax])}]
+    if {$gap > 0 && $gap <= $channel_limit && $high > $low} {
+      lappend boxes [list [$a xMax] $low [$b xMin] $high]
+    }
+    # The second macro north of the first, over a horizontal channel
+    set gap [expr {[$b yMin] - [$a yMax]}]
+    set low [expr {max([$a xMin], [$b xMin])}]
+    set high [expr {min([$a xMax], [$b xMax])}]
+    if {$gap > 0 && $gap <= $channel_limit && $high > $low} {
+      lappend boxes [list $low [$a yMax] $high [$b yMin]]
+    }
+    foreach box $boxes {
+      set blockage [odb::dbBlockage_create $block {*}$box]
+      $blockage setSoft
+      incr channels
+      lassign $box x0 y0 x1 y1
+      set channel_area [expr {$channel_area + double($x1 - $x0) * ($y1 - $y0) / ($dbu * $dbu)}]
+      puts [format "place: soft blockage between %s and %s, %.2f %.2f to %.2f %.2f" \
+        [$first getName] [$second getName] \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    }
+  }
+}
+if {$channels == 0} {
+  error "place: no channel between heap RAMs found for a soft blockage; the floorplan has changed"
+}
+puts [format "place: %d soft blockages over %.0f um2 of macro channels, halos included" $channels $channel_area]
+
 # Place globally with routability driving the spreading
 # Timing-driven spreading rebuffers every net on each of its passes, which
 # takes most of an hour at this size, so it is left to a closing run.

@@ -18,9 +18,15 @@ global_connect
 
 # Route on M2 to M7 along the global guides
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The iterations are bounded, so that a route that does not converge still
+# writes its database for the ECO stage and the reports: r11's route ran
+# 3 h 20 min into its fifteenth iteration at 21 violations and wrote nothing.
+# What the router leaves is counted below and fails sign-off's DRC.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 20}]
 detailed_route \
   -output_drc $reports/route_drc.rpt \
-  -drc_report_iter_step 10 \
+  -drc_report_iter_step 5 \
+  -droute_end_iter $end_iter \
   -verbose 1
 
 # Count what the router left

@@ -193,9 +193,11 @@ Known weaknesses:
   late.
 - Balancing the group means again at global routing left the `pclk` tree
   early against them, which cost 1,303 hold buffers in capture mode.
-- Capping glibc's malloc arenas at four (`ROUTE_ARENAS`) did not lower the
-  router's memory on r11 (27.0 GB seven minutes into its first iteration,
-  39.8 GB at its peak, against 28.2 and 40.7 GB on r10), so the cap can go.
+- The router's memory: r11's detailed route held 27.0 GB seven minutes into
+  its first iteration and peaked at 39.8 GB of the machine's 48 GB, at ten
+  threads (r10: 28.2 and 40.7 GB). Capping glibc's malloc arenas at four did
+  not lower it, so the cap is gone; no cause inside the router has been found,
+  and a second routing run cannot share the machine.
 - The bench compared box-port beats while `test_mode` was high, which failed
   the gate-level crossing run from random starts; it now checks the box port
   in functional mode only, so nothing checks that port in test mode.
