@@ -53,7 +53,11 @@ Of the 1,966 overflowed edges in its report, nearly all lay at x 130 to
 the box macros' read logic moved east of the row, and the read data crossed
 the fourth box macro, which blocks M4, on M6. The box row's and the anchor
 table's channels hold the read logic of the macros whose pins face them, so
-attempt b blocks only the channel between the heap RAMs.
+attempt b blocks only the channel between the heap RAMs. Attempt a ran
+``flow/place.tcl`` of commit 8a636c4 without its filter to heap RAMs; its
+rows in ``runs/runs.csv`` carry that commit, and their overflow figures, like
+the placement row of attempt b, come from the two-iteration diagnostic
+routes, not from the global routing stage.
 
 Attempt b: the heap RAM channel alone
 -------------------------------------
@@ -74,3 +78,77 @@ at SS (r11: 37.7, 39.6, 23.5 and 37.5 ps) and group means of 384.8, 384.1,
 7 delay buffers (128.7 ps short). Hold repair added 5,608 buffers: 4,426 on
 shift links, 159 on macro inputs, 1,023 functional (r11: 6,204 = 4,510 /
 277 / 1,417).
+
+Global routing (attempt b)
+--------------------------
+
+The first global route left 9 overflowed edges, all over the fourth box
+macro near x 150 um, y 47 um (r11: 27, in the heap RAM channel and the same
+place)::
+
+   M4              978941        208197           21.27%             1 /  0 /  3
+   M6              768763        164768           21.43%             1 /  0 /  3
+   Total          5034044       1300369           25.83%             2 /  2 /  9
+
+On the global routes the group trees read later than on placement, as on
+r11. After the leaves were balanced (212 and then 129 early leaves delayed,
+one delay buffer of heap 2's record gate taken out) and the group means
+aligned behind the muxes (2 + 2 + 2 and then 3 buffers), the stage's own
+measure gave register skew per group of 47.5, 43.3, 69.4 and 111.4 ps at SS
+(group means 431.6 to 445.3 ps); the latest group 3 registers (up to
+539.3 ps) sit behind the suppressor's candidate clock gate, whose ICGx1
+drives its subtree's root buffer (67.8 ps from clock to gated clock at FF in
+the worst hold path). The ``pclk`` tree was then 51.5 ps short and took 2
+delay buffers (17.3 ps short afterwards). A diagnostic global route of the
+written database in a session of its own found no register more than 35 ps
+after its group's mean except one group 0 leaf (+36.1 ps).
+
+Repair: setup from -119.6 ps (453 endpoints) to +3.5 ps, TNS 0; slew repair
+resized 90 cells and added 71 buffers; func hold repair added 1,253 buffers,
+and the stage ended at hold -11.0 ps at FF
+(``u_suppressor/mrd_data[254]`` to ``u_suppressor/eng_cand[3]/SI``, the
+capture clock late behind the candidate gate).
+
+Test-mode hold
+--------------
+
+Shift hold repair added 84 buffers and ended at +15.0 ps. Capture found 819
+endpoints under its 15 ps margin, the worst at -18.1 ps on
+``u_config_sync/core_thresh[19]`` (r11: 1,303 buffers from -46.1 ps), and
+added 894 buffers, ending at +12.6 ps. Hold buffers in all: 7,839, of which
+5,158 on shift links, 160 on macro inputs and 2,521 functional (r11: 8,186 =
+5,141 / 303 / 2,742).
+
+Detailed routing
+----------------
+
+The route converged in its ninth iteration, 1 h 19 min at ten threads, with
+no violation left (r11: 21 left in its fifteenth iteration after 3 h 20 min).
+Violations after each iteration: 37,765, 7,724, 6,137, 410, 50, 35, 10, 7,
+7, 0. The router's own line::
+
+   [INFO DRT-0267] cpu time = 11:53:46, elapsed time = 01:19:07, memory = 36509.66 (MB), peak = 41426.65 (MB)
+   route: 0 violations left by the router
+
+Wire on M2 to M7: 152,485, 247,705, 153,660, 92,627, 97,198 and 23,616 um.
+
+Timing ECO, first attempt
+-------------------------
+
+On its own extraction the routed database read setup -12.2 ps and hold
++1.8 ps in func. Repair took both to +5.4 ps with 9 cells new or resized,
+and 19 nets lost their wires::
+
+   eco: func before, extracted: setup WNS -12.2 ps, hold WNS 1.8 ps
+   eco: func after repair: setup WNS 5.4 ps, hold WNS 5.4 ps
+   eco: 9 cells new, resized or moved, 19 nets to route again
+
+The detailed router then routed every net again on top of the existing
+wires and was stopped 40% into its first iteration at 1,541,156 violations
+and 45.9 GB (r10's earlier ECO met the same wall). The routed database holds
+a guide on each of its 107,577 routed nets, and the router routes every net
+that has one. In a session of its own, the routed database with one net's
+wires destroyed and the guides of the other 107,576 nets cleared went
+through track assignment with 14 wires and stood at 0 violations 10% into
+the first iteration. ``flow/eco.tcl`` now clears the guides of every net
+that it does not route again.

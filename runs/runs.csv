@@ -17,3 +17,8 @@ r11,7f8b95d,place,-10.4,-22.7,-14.5,,,12377
 r11,6a4531c,cts,8.8,0.0,11.8,,,
 r11,643b9f7,grt,-19.3,-517.9,-45.6,27,,
 r11,643b9f7,route,,,,,21,
+r12a,8a636c4,place,-34.5,-167.4,,,,
+r12a,8a636c4,cts,-5.8,-22.4,11.2,3007,,
+r12,8a636c4,place,-12.9,-122.0,-14.5,396,,12394
+r12,8a636c4,cts,-0.8,-2.2,11.5,,,
+r12,8a636c4,grt,3.5,0.0,-11.0,9,,

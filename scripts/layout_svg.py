@@ -25,6 +25,7 @@ OTHER = len(UNITS) - 1
 MACRO_FILL = "#a0a0a0"
 MACRO_EDGE = "#505050"
 KEEPOUT_EDGE = "#c00000"
+SOFT_EDGE = "#404040"
 
 MACRO_NAMES = [
     (r"u_anchor_decoder/u_table/", "anchor table"),
@@ -164,6 +165,10 @@ def read_def(path):
                 if "RECT" not in statement or "POLYGON" in statement:
                     raise DefError(f"line {start}: only RECT blockages are read")
                 kind = statement[2] if statement[1] == "LAYER" else statement[1]
+                # A soft or partial placement blockage keeps global placement
+                # out of a channel; it is no keep-out and is drawn apart.
+                if kind == "PLACEMENT" and ("SOFT" in statement or "PARTIAL" in statement):
+                    kind = "SOFT"
                 for index, word in enumerate(statement):
                     if word == "RECT":
                         blockages.append((kind, point(statement, index + 1, start) + point(statement, index + 5, start)))
@@ -338,12 +343,16 @@ def main():
     legend_columns = 3
     legend_entries = [(label, colour, "tile") for label, colour, _ in UNITS]
     legend_entries.append(("SRAM macro", MACRO_FILL, "macro"))
+    soft = [corners for kind, corners in blockages if kind == "SOFT"]
+    blockages = [(kind, corners) for kind, corners in blockages if kind != "SOFT"]
     if blockages:
         kinds = sorted({kind for kind, _ in blockages})
         layers = [kind for kind in kinds if kind != "PLACEMENT"]
         blocked = ["placement"] if "PLACEMENT" in kinds else []
         blocked += [f"{layers[0]} to {layers[-1]}" if len(layers) > 1 else layers[0]] if layers else []
         legend_entries.append((f"keep-out ({', '.join(blocked)})", KEEPOUT_EDGE, "keepout"))
+    if soft:
+        legend_entries.append(("soft placement blockage", SOFT_EDGE, "soft"))
     legend_rows = math.ceil(len(legend_entries) / legend_columns)
     page_width = margin_left + plot_width + margin_right
     legend_top = margin_top + plot_height + margin_bottom
@@ -393,6 +402,12 @@ def main():
         svg.append(text(centre_x, centre_y - 2, "keep-out", extra=f' fill="{KEEPOUT_EDGE}"'))
         svg.append(text(centre_x, centre_y + FONT, f"{number(x1 - x0)} x {number(y1 - y0)} um", FONT - 2,
                         extra=f' fill="{KEEPOUT_EDGE}"'))
+
+    # Draw the soft placement blockages as outlines without a label
+    for corners in soft:
+        x0, y0, x1, y1 = (value / scale for value in corners)
+        svg.append(f'<rect x="{px(x0):.1f}" y="{py(y1):.1f}" width="{(x1 - x0) * s:.1f}" height="{(y1 - y0) * s:.1f}" '
+                   f'fill="none" stroke="{SOFT_EDGE}" stroke-width="1.2" stroke-dasharray="2 2"/>')
 
     # Draw the macros with their short names
     for name, (x0, y0, x1, y1) in macros:
@@ -454,6 +469,8 @@ def main():
         y = legend_top + (index % legend_rows) * 22
         if kind == "keepout":
             style = f'fill="#fbe3e3" stroke="{colour}" stroke-width="1.5" stroke-dasharray="4 2"'
+        elif kind == "soft":
+            style = f'fill="none" stroke="{colour}" stroke-width="1.2" stroke-dasharray="2 2"'
         elif kind == "macro":
             style = f'fill="{colour}" stroke="{MACRO_EDGE}" stroke-width="1"'
         else:

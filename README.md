@@ -85,7 +85,9 @@ and the run ends with a line of passed and failed steps. A clean clone took
 13 minutes (778 s, 10 of 10 steps passed) beside a ten-thread layout run,
 and a clean clone of commit 2a9a6d5 took 19 minutes (1,148 s, 10 of 10) on
 an otherwise idle machine, with placement on three cores the longest step
-(735 s); `CI_CORES` sets the number of cores. The
+(735 s); a clean clone of commit 8a636c4 took 1,238 s (10 of 10) with
+`CI_CORES=4` beside a ten-thread detailed route, 38 s over the aim.
+`CI_CORES` sets the number of cores. The
 stages can also be run one by one:
 
 | Command | Result |
