@@ -152,3 +152,81 @@ wires destroyed and the guides of the other 107,576 nets cleared went
 through track assignment with 14 wires and stood at 0 violations 10% into
 the first iteration. ``flow/eco.tcl`` now clears the guides of every net
 that it does not route again.
+
+Sign-off on the routed database
+-------------------------------
+
+With the final database straight from routing (``make gds ECO=0``), the
+project's checks gave: utilization 54.8% (13,833 um2 of cells in 25,220 um2
+outside macros, halos and keep-out), SLVT 5.1% of 107,100 cells, 16 chains
+of 635 to 636 flops with 3 lockup latches, the shift and capture simulation
+through every chain of the final netlist with 0 mismatches (2,552, 1,591,
+1,362 and 1,476 flops clocked in capture by group), and the four-state reset
+check over 400 cycles. ``make clock-report`` failed in func at SS on skew
+inside groups 2 and 3::
+
+   g0    u_clock_reset/gen_group[0].u_group_mux     clk          2606    391.3    403.1    435.2     43.9      43.8
+   g1    u_clock_reset/gen_group[1].u_group_mux     clk          2679    379.7    416.9    441.8     62.1      43.3
+   g2    u_clock_reset/gen_group[2].u_group_mux     clk          2147    385.1    425.0    485.0     99.9      72.4
+   g3    u_clock_reset/gen_group[3].u_group_mux     clk          2504    298.4    422.7    516.3    217.9     120.5
+   spread of the group means      21.9 ps (bound 30.0 ps)
+
+``signoff run`` (-j 8, 32 minutes) ended::
+
+   SIGNOFF FAIL mariestad_nms (not signed off): 26 passed; failed: goals, record; open: slack, clocks, electrical; not applicable: frozen, antenna, levels
+
+- goals failed only because the outline now meets its bound (die
+  42,997 um2, at most 43,460) while ``signoff/pending`` still listed it;
+- record failed on five figures against the r10 values in
+  ``runs/signoff.csv`` (die and core area, excepted endpoints, setup slack,
+  wire length);
+- slack: func setup -12.2 ps at SS on 9 of 21,740 endpoints; every hold
+  check in func, shift and capture met at every corner;
+- electrical: 437 pins over 0.32 ns at SS, worst 0.578 ns on ``rec_b[88]``,
+  one BUFx2 of the candidate router driving 16 gates in the four heap queues;
+- clocks: clock slew up to 199 ps at TT on 62 register clock pins (heap 1
+  and heap 3 queues, heap 3's record gate, the configuration read data).
+
+DRC, LVS, routing, IR, power, equivalence, gate-level simulation and the
+crossing checks passed on this layout.
+
+The slow clock pins hang on leaf buffers far from their registers. Of the
+leaf buffers of the routed database, 112 stand more than 15 um from the
+centre of their loads, piled on the halo edges of the box macros (x 56.4,
+80.4 and 156.5 um) and in the heap RAM channel (x 39 to 42 um), while their
+registers lie on the macros' other side, up to 72 um away; the tree builder
+puts a leaf buffer at the centre of its cluster, which can fall on a macro,
+and the legalizer takes the nearest free site.
+
+Timing ECO, second and third attempts
+-------------------------------------
+
+The ECO stage gained three changes, each run in a build folder of its own on
+r12's routed database: the guides of every net that it does not route again
+are cleared; ``repair_design`` (with the test controls free) runs on the
+extracted wires when any slew or capacitance limit is missed; and clock leaf
+buffers more than 15 um from the centre of their loads move onto the load
+nearest that centre.
+
+Second attempt (repair only, before the leaf moves were written)::
+
+   eco: func before, extracted: setup WNS -12.2 ps, hold WNS 1.8 ps, 519 slew and 0 capacitance misses
+   [INFO RSZ-0038] Inserted 148 buffers in 119 nets.
+   eco: func after repair: setup WNS 5.4 ps, hold WNS 5.4 ps, 72 slew and 0 capacitance misses
+   [INFO DPL-0035]  u_suppressor/wire10448
+   [ERROR DPL-0036] Detailed placement failed.
+
+With every unchanged cell locked, five of the new suppressor buffers found
+no free site within reach. The stage now legalizes once more with every cell
+free when that happens.
+
+Third attempt (leaf moves, repair, fallback legalization): 112 leaf buffers
+moved, the same repair, the locked legalization failed on the same five
+buffers, and the free one moved 2,119 cells in all, so that 3,603 nets lost
+their wires. Track assignment laid 70,318 wires; the router stood at 0
+violations 20% into its first iteration, then at 1,451,671 violations and
+45.0 GB at 30%, and was stopped. The markers near that point lie on single
+nets in the anchor decoder (x 33 um, y 36 um) and on ``net1516`` (x 75 um,
+y 92 um), away from the box row where the leaves moved; their cause has not
+been found. The ECO stage stays off by default (``ECO=0``), and the closing
+database of r12 is the one straight from routing.
