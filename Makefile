@@ -114,14 +114,20 @@ route: hold-capture
 eco: route
 	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/eco.odb,$(call run,eco,route))
 
+# Timing ECO by threshold-voltage swap: no placement or routing change
+eco-vt: route
+	$(call stage,eco_vt,$(BUILD)/route.odb flow/eco_vt.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/eco_vt.odb,$(call run,eco_vt,route))
+
 # The timing ECO stage stands between detailed routing and the final
 # database. It repairs on the extracted wires, routes again only the nets of
 # the cells it changed, and passes the database on unchanged when nothing is
-# negative. ECO=1 runs it; by default the final database comes straight
+# negative. ECO=1 runs it, ECO=vt runs the threshold-voltage swap stage
+# (flow/eco_vt.tcl) instead; by default the final database comes straight
 # from routing.
 ECO ?= 0
-FINAL_INPUT := $(if $(filter 1,$(ECO)),eco,route)
-final: $(FINAL_INPUT)
+FINAL_INPUT := $(if $(filter 1,$(ECO)),eco,$(if $(filter vt,$(ECO)),eco_vt,route))
+FINAL_TARGET := $(subst _,-,$(FINAL_INPUT))
+final: $(FINAL_TARGET)
 	$(call stage,final,$(BUILD)/$(FINAL_INPUT).odb flow/final.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/final.odb $(BUILD)/final.v,$(call run,final,$(FINAL_INPUT)))
 
 # Stream out the routed layout with the kit's cell layouts

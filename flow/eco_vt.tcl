@@ -1,0 +1,130 @@
+# Timing ECO by threshold-voltage swap on the routed database
+#
+# The kit's LVT, RVT and SLVT twins of a cell share their footprint, pins and
+# wiring layers, so a swap changes no wire and needs no placement or routing.
+# On r12's routed database sign-off read func setup -12.2 ps at SS on 9 of
+# 21,740 endpoints, with every hold check met; the incremental ECO stage
+# (flow/eco.tcl) could not route its changes there. This stage swaps the
+# cells of the failing setup paths to SLVT, round by round, and takes back
+# any swap that sits on a hold path which then falls under its floor.
+
+set reports $build/reports
+file mkdir $reports
+set setup_target 3.0
+set hold_floor 1.5
+set slvt_cap 0.32
+
+# Extract the routed wires in a session of its own and read them for both corners
+# Extraction rewrites each net's wires in an ordered form that drops the
+# router's patch shapes (181,645 RECT patches of r12's routed DEF were gone
+# from a database written after an in-session extraction), so the database
+# that this stage writes must never have been extracted.
+set script [open $build/eco_vt_extract.tcl w]
+puts $script "read_db $build/$::env(INPUT).odb"
+puts $script "define_process_corner -ext_model_index 0 routed"
+puts $script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $script "write_spef $build/eco_vt.spef"
+close $script
+file delete $build/eco_vt.spef
+exec openroad -no_init -no_splash -exit -threads 4 $build/eco_vt_extract.tcl >@ stdout 2>@ stderr
+if {![file exists $build/eco_vt.spef]} {
+  error "eco_vt: the extraction session wrote no SPEF"
+}
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/eco_vt.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+proc setup_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+proc hold_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+# Cells on the data paths of the given path ends, by name
+proc path_cells {path_ends} {
+  set cells [dict create]
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  return $cells
+}
+
+set block [ord::get_db_block]
+set std_cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[$inst isBlock] || ![regexp {_ASAP7_75t_(SL|L|R)$} $name -> tag] || [regexp {^(DECAP|FILLER|TAPCELL)} $name]} continue
+  incr std_cells
+  if {$tag eq "SL"} {
+    incr slvt
+  }
+}
+set setup [setup_wns]
+set hold [hold_wns]
+puts [format "eco_vt: %s before, extracted: setup WNS %.1f ps, hold WNS %.1f ps, SLVT %d of %d cells" \
+  $mode $setup $hold $slvt $std_cells]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/eco_vt_setup_before.rpt
+set floor [expr {min($hold, $hold_floor)}]
+
+set swapped [dict create]
+for {set round 0} {$round < 8 && [setup_wns] < $setup_target} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 3 -slack_max $setup_target]
+  set changed {}
+  dict for {name cell} [path_cells $ends] {
+    if {[dict exists $swapped $name] || [regexp {(^|/)hold[0-9]+$} $name]} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+    if {[get_lib_cells -quiet */${base}_ASAP7_75t_SL] eq ""} continue
+    if {$slvt >= $slvt_cap * $std_cells} {
+      error "eco_vt: the SLVT share would pass [expr {100 * $slvt_cap}]%"
+    }
+    replace_cell $cell ${base}_ASAP7_75t_SL
+    dict set swapped $name $master
+    lappend changed $name
+    incr slvt
+  }
+  if {![llength $changed]} {
+    puts "eco_vt: round $round found no cell left to swap"
+    break
+  }
+
+  # Take back the swaps on hold paths under the floor
+  set taken_back 0
+  if {[hold_wns] < $floor} {
+    set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 3 -slack_max $floor]
+    dict for {name cell} [path_cells $ends] {
+      if {$name in $changed} {
+        replace_cell $cell [dict get $swapped $name]
+        dict unset swapped $name
+        incr slvt -1
+        incr taken_back
+      }
+    }
+  }
+  puts [format "eco_vt: round %d swapped %d cells to SLVT, took back %d; setup WNS %.1f ps, hold WNS %.1f ps" \
+    $round [llength $changed] $taken_back [setup_wns] [hold_wns]]
+  if {$taken_back == [llength $changed]} break
+}
+
+# Write the swapped cells down
+set channel [open $reports/eco_vt_swaps.txt w]
+dict for {name master} $swapped {
+  puts $channel "$name $master [get_property [get_cells $name] ref_name]"
+}
+close $channel
+
+set setup [setup_wns]
+set hold [hold_wns]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/eco_vt_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/eco_vt_hold.rpt
+puts [format "eco_vt: %s after: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps, SLVT %d of %d cells" \
+  $mode [dict size $swapped] $setup $hold $slvt $std_cells]
