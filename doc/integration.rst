@@ -6,13 +6,14 @@ perception accelerator, once per sensor pipeline. You connect it through a head
 stream on its west edge, a box stream on its east edge, and APB, clocks, resets
 and test pins on its south edge. It takes its power from bumps over it on M9.
 The ports, registers and reset behaviour are given in the interface
-description. Every figure on this page comes from the routed layout of run r10
-and will be replaced by the figures of the closing run.
+description. Every figure on this page comes from the final layout of run r12
+(the routed database with the threshold-voltage ECO), unless it names another
+run.
 
 Outline and pins
 ----------------
 
-The outline of run r10 is 250.56 x 179.55 um with its origin at the lower left
+The outline of run r12 is 245.38 x 175.23 um with its origin at the lower left
 corner. Signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east
 edges and on M5 on the south edge. The block routes signals on M2 to M7, so the
 abstract blocks M1 to M7 over the whole outline. You can route over the block
@@ -20,12 +21,12 @@ on M8 and M9 only between its supply straps, which are the VDD and VSS pins of
 the abstract.
 
 +-------------------------------------------------+-------+-------+--------------------+
-| Pins                                            | Edge  | Layer | Span (run r10), um |
+| Pins                                            | Edge  | Layer | Span (run r12), um |
 +=================================================+=======+=======+====================+
-| ``s_axis_tdata[255:0]``, ``s_axis_tvalid``,     | west  | M4    | y 66.7 to 91.5     |
+| ``s_axis_tdata[255:0]``, ``s_axis_tvalid``,     | west  | M4    | y 62.4 to 87.1     |
 | ``s_axis_tlast``, ``s_axis_tready``             |       |       |                    |
 +-------------------------------------------------+-------+-------+--------------------+
-| ``m_axis_tdata[127:0]``, ``m_axis_tvalid``,     | east  | M4    | y 83.6 to 96.1     |
+| ``m_axis_tdata[127:0]``, ``m_axis_tvalid``,     | east  | M4    | y 81.4 to 93.9     |
 | ``m_axis_tlast``, ``m_axis_tready``             |       |       |                    |
 +-------------------------------------------------+-------+-------+--------------------+
 | ``clk``, ``pclk``, ``scan_clk0`` to             | south | M5    | x 158.46 to 158.94 |
@@ -45,9 +46,9 @@ Keep-out
 
 A square of 30 x 30 um is kept free for the thermal sensor and process
 monitor. It is centred at half the width and a third of the height down from
-the north edge, at x 110.268 to 140.268 um and y 104.49 to 134.49 um in run
-r10. It carries a placement blockage and routing blockages on M1 to M5, and
-run r10 holds no cell and no supply wire there on those layers. M6 and M7
+the north edge, at x 107.676 to 137.676 um and y 101.79 to 131.79 um in run
+r12. It carries a placement blockage and routing blockages on M1 to M5, and
+run r12 holds no cell and no supply wire there on those layers. M6 and M7
 signal wires, the M6 and M7 straps and the M8 and M9 straps pass over it.
 
 The abstract does not show the opening, because its obstruction covers M1 to
@@ -77,8 +78,10 @@ Clocks
 
 The clock pins feed nine clock multiplexers placed in the three rows just
 above them, and the block's own trees start behind those multiplexers. The
-four group trees of ``clk`` are balanced to one insertion delay, whose mean at
-the registers was 402 ps at the slow corner in run r10. Balance your tree to the block's pin so that the
+four group trees of ``clk`` are balanced to one insertion delay: the group
+means at the registers lie between 403.1 and 425.0 ps at the slow corner in
+run r12 (``make clock-report``), and register skew inside groups 2 and 3
+still reaches 72.4 and 120.5 ps there. Balance your tree to the block's pin so that the
 launching registers at your level see ``clk`` at the block's mean arrival. The
 Liberty models carry the insertion delay in their arcs.
 
@@ -146,27 +149,27 @@ Test
 | capture     | 1             | 0           | ``scan_clk0`` alone; every other clock low  |
 +-------------+---------------+-------------+---------------------------------------------+
 
-The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, of 634 or 635
-flops (run r10). Each group of flops shifts on its own clock at 250 MHz. The
+The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, of 635 or 636
+flops (run r12). Each group of flops shifts on its own clock at 250 MHz. The
 rising edges of ``scan_clk0`` to ``scan_clk3`` are 1 ns apart in that order
 within each 4 ns period, which limits the peak shift current to one group at a
-time. A load therefore takes 635 periods, or 2.54 us. Apply each ``scan_in``
+time. A load therefore takes 636 periods, or 2.544 us. Apply each ``scan_in``
 1 ns after the edge of the group that holds the chain's first flop, and strobe
 each ``scan_out`` 1 ns before the next edge of the group that holds its last
 flop.
 
 A chain takes its flops in group order, so it crosses at most into the next
-later group, through a lockup latch clocked by the earlier group. Run r10 has
+later group, through a lockup latch clocked by the earlier group. Run r12 has
 three.
 
 +-----------------------+-------+-------------------+--------+-----------------------+
-| Latch                 | Chain | After position    | Groups | Placed at (run r10)   |
+| Latch                 | Chain | After position    | Groups | Placed at (run r12)   |
 +=======================+=======+===================+========+=======================+
-| ``scan_lockup_4_g0``  | 4     | 61                | 0 to 1 | x 23.8, y 174.7 um    |
+| ``scan_lockup_4_g0``  | 4     | 59                | 0 to 1 | x 23.8, y 170.4 um    |
 +-----------------------+-------+-------------------+--------+-----------------------+
-| ``scan_lockup_8_g1``  | 8     | 198               | 1 to 2 | x 106.1, y 173.9 um   |
+| ``scan_lockup_8_g1``  | 8     | 194               | 1 to 2 | x 100.9, y 164.2 um   |
 +-----------------------+-------+-------------------+--------+-----------------------+
-| ``scan_lockup_12_g2`` | 12    | 45                | 2 to 3 | x 166.9, y 177.7 um   |
+| ``scan_lockup_12_g2`` | 12    | 40                | 2 to 3 | x 160.7, y 173.3 um   |
 +-----------------------+-------+-------------------+--------+-----------------------+
 
 The scan flops have only an inverting output, so the data inverts at every
@@ -184,7 +187,7 @@ Power
 
 The block takes VDD and VSS from bumps on a 50 um pitch over it, 25 um from
 the lower left corner, with the two rails alternating in a checkerboard. Run
-r10 has ten bumps on each rail. Each bump lands on the M9 straps under its
+r12 has ten bumps on each rail. Each bump lands on the M9 straps under its
 pad. The grid has pairs of 2 um M8 and M9 straps every 6.25 um, M7, M6 and
 M5 straps, and M1 and M2 rails. The M8 and M9 straps are the supply pins of the
 abstract.

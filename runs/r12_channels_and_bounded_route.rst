@@ -230,3 +230,30 @@ nets in the anchor decoder (x 33 um, y 36 um) and on ``net1516`` (x 75 um,
 y 92 um), away from the box row where the leaves moved; their cause has not
 been found. The ECO stage stays off by default (``ECO=0``), and the closing
 database of r12 is the one straight from routing.
+
+A second sign-off run on the routed database, with ``--record``, was
+stopped 15 minutes in, once the threshold-voltage stage below had removed
+the setup misses; its figures were not recorded.
+
+Timing ECO by threshold-voltage swap
+------------------------------------
+
+The kit's LVT, RVT and SLVT twins of a cell share footprint, pins and wiring
+layers, so a swap needs no placement or routing. ``flow/eco_vt.tcl`` (``make
+eco-vt``, ``ECO=vt``) extracts the routed database in a session of its own,
+swaps the cells of the paths under 3 ps of setup slack to SLVT and takes back
+any swap on a hold path that then falls under its floor::
+
+   eco_vt: func before, extracted: setup WNS -12.2 ps, hold WNS 1.8 ps, SLVT 5490 of 107100 cells
+   eco_vt: round 0 swapped 119 cells to SLVT, took back 0; setup WNS 1.6 ps, hold WNS 1.8 ps
+   eco_vt: func after: 119 cells swapped, setup WNS 1.6 ps, hold WNS 1.8 ps, SLVT 5609 of 107100 cells
+
+Its first version extracted in the stage's own session, and the database it
+wrote had lost the router's patch shapes: the final DEF's nets section held
+no RECT entry against 181,645 in the routed DEF, and the GDS shrank from 180
+to 165 MB. It was caught before sign-off judged it (that run was stopped at
+its start); the stage now extracts in a session of its own, and the final
+DEF again holds all 181,645 patches.
+
+On the final database from this stage the project's checks gave utilization
+54.8%, SLVT 5.2% of 107,100 cells, and the scan chain check passing.
