@@ -121,10 +121,10 @@ eco-vt: route
 # The timing ECO stage stands between detailed routing and the final
 # database. It repairs on the extracted wires, routes again only the nets of
 # the cells it changed, and passes the database on unchanged when nothing is
-# negative. ECO=1 runs it, ECO=vt runs the threshold-voltage swap stage
-# (flow/eco_vt.tcl) instead; by default the final database comes straight
-# from routing.
-ECO ?= 0
+# negative. ECO=1 runs it; ECO=vt, the default, runs the threshold-voltage
+# swap stage (flow/eco_vt.tcl) instead, as r12's closing database was made;
+# ECO=0 takes the final database straight from routing.
+ECO ?= vt
 FINAL_INPUT := $(if $(filter 1,$(ECO)),eco,$(if $(filter vt,$(ECO)),eco_vt,route))
 FINAL_TARGET := $(subst _,-,$(FINAL_INPUT))
 final: $(FINAL_TARGET)
