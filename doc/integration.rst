@@ -199,20 +199,20 @@ placement, fed at the M9 points under the bumps, and scaled to 1.25 times
 their power, since static drop is linear in current.
 
 +---------+--------------+------+---------------------+------------------------------------+
-| Mode    | Power at 1x  | Rail | Worst drop at 1.25x | Where (run r10)                    |
+| Mode    | Power at 1x  | Rail | Worst drop at 1.25x | Where (run r12)                    |
 +=========+==============+======+=====================+====================================+
-| func    | 52.2 mW      | VDD  | 6.77 mV, 0.97%      | x 22.1, y 176.9 um, in the channel |
-|         |              |      |                     | east of the anchor table, at the   |
-|         |              |      |                     | north edge                         |
+| func    | 52.7 mW      | VDD  | 6.53 mV, 0.93%      | x 22.1, y 172.5 um, at the anchor  |
+|         |              |      |                     | table's clock buffer, in the       |
+|         |              |      |                     | channel east of the table          |
 |         |              +------+---------------------+------------------------------------+
-|         |              | VSS  | 6.73 mV, 0.96%      | x 40.5, y 134.5 um, in the channel |
-|         |              |      |                     | between the heap macro columns     |
+|         |              | VSS  | 6.81 mV, 0.97%      | x 40.5, y 130.1 um, at heap 1's    |
+|         |              |      |                     | RAM clock buffer, in the channel   |
+|         |              |      |                     | between the heap RAM columns       |
 +---------+--------------+------+---------------------+------------------------------------+
-| shift   | 39.6 mW      | VDD  | 5.71 mV, 0.82%      | x 154.1, y 133.7 um, in the        |
-|         |              |      |                     | suppressor just east of the        |
-|         |              |      |                     | keep-out's north-east corner       |
+| shift   | 40.2 mW      | VDD  | 5.15 mV, 0.74%      | x 183.5, y 170.9 um, in the        |
+|         |              |      |                     | suppressor near the north edge     |
 |         |              +------+---------------------+------------------------------------+
-|         |              | VSS  | 5.57 mV, 0.80%      | x 154.3, y 131.2 um, at the same   |
+|         |              | VSS  | 6.05 mV, 0.86%      | x 183.6, y 171.7 um, at the same   |
 |         |              |      |                     | place                              |
 +---------+--------------+------+---------------------+------------------------------------+
 
@@ -220,21 +220,21 @@ The functional power is that of the dense-scene workload, with the toggle
 density and duty of every pin from the sustained testbench run over its
 suppression window (24,790 to 331,299 ns), in which every engine is busy in
 269,439 of the 306,647 cycles. The sign-off power check records that activity.
-The cells draw 20.2 mW, and the SRAM macros 32 mW at full access (4 mW a
+The cells draw 20.7 mW, and the SRAM macros 32 mW at full access (4 mW a
 256x128 macro, 2 mW each other). The shift power has random scan data on every
 flop of all four groups and 0.2 mW a macro. Both figures rest on the
 typical-only SRAM views and are estimates.
 
 .. figure:: images/ir_func.png
 
-   Static drop in func at 1.25 times the workload's power, run r10, VDD on the
+   Static drop in func at 1.25 times the workload's power, run r12, VDD on the
    left and VSS on the right. Macros are outlined in white, the keep-out is
    dashed, and the cross marks the worst point. Drawn by
    ``scripts/ir_picture.py`` from the maps of ``make ir-estimate``.
 
 .. figure:: images/ir_shift.png
 
-   Static drop in shift at 1.25 times shift power, run r10, drawn in the same
+   Static drop in shift at 1.25 times shift power, run r12, drawn in the same
    way from the maps of ``make ir-shift``.
 
 Views

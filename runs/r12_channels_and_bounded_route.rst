@@ -257,3 +257,41 @@ DEF again holds all 181,645 patches.
 
 On the final database from this stage the project's checks gave utilization
 54.8%, SLVT 5.2% of 107,100 cells, and the scan chain check passing.
+
+Sign-off run 5: the closing layout
+----------------------------------
+
+``signoff run --record`` on the final database from the threshold-voltage
+stage (commit 1977afa, -j 8, 34 minutes) ended::
+
+   SIGNOFF FAIL mariestad_nms (not signed off): 27 passed; failed: slack; open: clocks, electrical; not applicable: frozen, antenna, levels, record
+
+Slack failed only because ``signoff/pending`` still held its row (``nothing
+fails under the pending row mariestad_nms:slack: remove the row``): every
+setup and hold check in func, shift and capture met at SS, TT and FF. The
+worst figures by mode and corner (setup / hold, ps):
+
+======= ================== ================== ==================
+Mode    SS                 TT                 FF
+======= ================== ================== ==================
+func    +1.6 / +8.3        +115.3 / +10.4     +166.2 / +1.8
+shift   +1,315.1 / +2.5    +1,504.9 / +6.8    +1,610.2 / +1.8
+capture +1,423.5 / +5.8    +1,562.2 / +9.4    +1,639.8 / +1.8
+======= ================== ================== ==================
+
+Electrical (437 slew pins at SS) and clocks (clock slew 199 ps at TT on 62
+pins) stay open as before the swap. The figures line::
+
+   figures: ... die_area_um2=42997 core_area_um2=42093 cell_area_um2=13632 wire_length_um=7.6729e+05 power_mw=83.994 period_ns=1 setup_slack_ns=0.001626 hold_slack_ns=0.001793 timed_endpoints=55540 exceptions=20 excepted_endpoints=812 max_delays_ns=11
+
+IR at sign-off: 0.75% on VDD (5.26 mV) and 0.80% on VSS (5.63 mV) at
+83.99 mW, limit 2.4%. DRC: 0 violations on 90 of 450 windows beyond 178,385
+markers in the 18 rule classes that stock blocks break too.
+
+On the same final layout, ``make views`` wrote the IR maps of both modes:
+func 52.7 mW at 1x, 0.93% VDD at x 22.1, y 172.5 um and 0.97% VSS at
+x 40.5, y 130.1 um at 1.25 times; shift 40.18 mW, 0.74% VDD and 0.86% VSS
+at x 183.5, y 171 um at 1.25 times. ``make clock-report`` gave the same
+figures as on the routed database (the swap touched no clock cell), and the
+shift and capture simulation through every chain of the final netlist passed
+with 0 mismatches.

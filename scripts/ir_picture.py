@@ -79,7 +79,8 @@ def read_def(path, lef_dir):
                     width, height = height, width
                 x, y = int(match.group(1)) / units, int(match.group(2)) / units
                 macros.append((x, y, x + width, y + height))
-            elif section == "BLOCKAGES" and "PLACEMENT" in words:
+            elif section == "BLOCKAGES" and "PLACEMENT" in words and "SOFT" not in words and "PARTIAL" not in words:
+                # A soft or partial blockage only steers placement; it is no keep-out
                 numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
                 keepouts.append(tuple(value / units for value in numbers[:4]))
     if die is None or units is None:
