@@ -295,3 +295,17 @@ at x 183.5, y 171 um at 1.25 times. ``make clock-report`` gave the same
 figures as on the routed database (the swap touched no clock cell), and the
 shift and capture simulation through every chain of the final netlist passed
 with 0 mismatches.
+
+Sign-off run 6
+--------------
+
+The sign-off runs of r12 are numbered after r10's runs 1 to 3: run 4 on the
+database straight from routing, a stopped second run, run 5 after the
+threshold-voltage swap, and run 6 on the same database with the slack row
+taken out of ``signoff/pending`` (own ``--out`` folder, -j 8, 33 minutes)::
+
+   SIGNOFF OPEN mariestad_nms (not signed off): 29 passed; open: clocks, electrical; not applicable: frozen, antenna, levels
+
+Its record check compared its figures with run 5's in ``runs/signoff.csv``
+and passed 19 of 19. ``make views`` on the same final layout (three threads,
+36 minutes) wrote 28 views, and ``make views-check`` passed on them.

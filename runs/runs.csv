@@ -23,4 +23,4 @@ r12,8a636c4,place,-12.9,-122.0,-14.5,396,,12394
 r12,8a636c4,cts,-0.8,-2.2,11.5,,,
 r12,8a636c4,grt,3.5,0.0,-11.0,9,,
 r12,8a636c4,route,-12.2,-27.6,1.8,,0,13632
-r12,1977afa,eco_vt,1.6,,1.8,,0,
+r12,1977afa,eco_vt,1.6,,1.8,,0,13632

@@ -9,53 +9,50 @@ tracker as one score-ordered list on a 128-bit AXI4-Stream. Configuration is
 on APB. The block is flat, in ASAP7 at 1.0 GHz, with eleven SRAM macros, full
 scan on four shift-clock groups, and clock gating.
 
-![Routed layout](doc/images/routed.png)
+![Layout of run r12](doc/images/layout.svg)
 
-The routed GDS of run r10, drawn by `scripts/gds_picture.py` with M3 in red
-and M4 in green: the anchor table in the north-west corner, the four heap
-macros in two columns east of it, the four candidate-box macros in the south
-row, the two kept-list macros east of the keep-out (the empty square), and
-the clock pins with their nine muxes just east of the box row.
+The final layout of run r12, drawn by `scripts/layout_svg.py` (`make
+layout-picture`) from its final DEF: standard cells in 2 um tiles coloured by
+unit, the SRAM macros by name, the keep-out for the thermal sensor and
+process monitor, the soft placement blockage over the heap RAM channel, and
+the pin groups on their edges.
 
-The block is **not signed off**. Run r10 (frozen RTL of commit 4f0f0fd, flow
-stages of commit 0a3ebee, `make gds THREADS=10 PLACE_REPAIR_TIMING=1`) is the
-first full-size layout routed to GDS, with no router violation, and `signoff
-run` ran in full on it three times: run 1 with the configuration of commit
-3c3ce89 (SIGNOFF FAIL), run 2 with the crossing, structure and port entries
-and the bench correction that run 1 called for (SIGNOFF FAIL, on the
-capture-mode reset bypass alone), and run 3 with the configuration of commit
-fccd99b, which lists that bypass: SIGNOFF OPEN, 27 checks passed, slack,
-clocks and electrical open, and frozen, antenna, levels and record not
-applicable. Every remaining miss has a row with its figure in
-`signoff/pending`. The table gives each target
-against the figure measured on r10; timing comes from sign-off's own
-extraction at each corner, and every figure that involves the SRAMs rests on
-their typical-only views and is an estimate. Run r11, on the locked
-outline with the fixes listed under Status, went through global routing and
-the test-mode hold stages, but its detailed route did not converge, so it
-has no figures of its own at sign-off yet.
+The block is **not signed off**. Run r12 (RTL of commit 7f8b95d, flow stages
+of commit 1977afa, `make gds THREADS=10 PLACE_REPAIR_TIMING=1 ECO=vt`) is the
+closing layout on the locked outline: 245.38 x 175.23 um, routed with no
+violation, its last setup misses removed by the threshold-voltage ECO stage.
+`signoff run` ran on it in full twice: run 5 (`--record`) met every setup
+and hold check and ended SIGNOFF FAIL only because `signoff/pending` still
+listed slack, and run 6, with that row removed, ended **SIGNOFF OPEN**: 29
+checks passed (drc, lvs, routing, ir, power, slack, goals and record among
+them), clocks and electrical open, and frozen, antenna and levels not
+applicable. Every remaining sign-off miss has a row with its figure in
+`signoff/pending`. The table gives each target against the figure measured
+on r12; timing comes from sign-off's own extraction at each corner, and every
+figure that involves the SRAMs rests on their typical-only views and is an
+estimate.
 
-| Target | Limit | Measured on r10 | Source |
+| Target | Limit | Measured on r12 | Source |
 |---|---|---|---|
-| Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | SS: WNS -47.6 ps, 63 endpoints, -893.8 ps in all (a miss); TT +130.3 ps; FF +186.2 ps | sign-off runs 1 to 3 |
-| Hold, func | SS, TT and FF, 8 ps uncertainty | +0.4 ps SS, +5.6 ps TT, +2.1 ps FF | sign-off |
-| Shift mode | setup and hold at SS, TT and FF | setup +1,397 ps; hold -11.3 ps at SS from the unbuffered `scan_in[7]` (a miss), +2.0 ps TT, +1.5 ps FF | sign-off |
-| Capture mode | setup and hold at SS, TT and FF | setup +1,403 ps; hold -2.9 ps at SS from `scan_in[7]` (a miss), +4.3 ps TT, +0.5 ps FF | sign-off |
-| Clock trees | four group trees of `clk` at one insertion delay, group means within 30 ps | group-mean spread 20.9 ps at SS and 19.0 ps at FF in func, 21.0 and 18.7 ps in capture (r08: 31.1 and 111.0 ps at SS); skew inside a group up to 120 ps; sign-off: mean clk arrival 402 ps at SS, port-register skew 40.8 ps (limit 50), clock slew 107 ps at TT on 47 heap queue flops (limit 60, a miss) | `make clock-report`, sign-off |
-| Placed instances | about 50,000 (estimate), 100,000 planned ceiling | 93,260 cells synthesized, 107,475 placed after the tree, repair and hold buffers | sign-off (size, placement) |
-| Outline | at most 43,460 um2 (locked goal) | 44,988 um2, 250.56 x 179.55 um (a miss); r11's floorplan: 42,998 um2, 245.38 x 175.23 um, not yet routed | floorplan stage |
-| Utilization | 54 to 56% of the area outside macros, halos and keep-out on the final layout | 51.0% (13,877 um2 of cells in 27,211 um2, a miss) | `scripts/check_floorplan.py --final` on the final DEF |
-| SLVT share | at most 32% of cells | 5.0% | `scripts/check_vt.py` on the final DEF |
-| Routing | signals on M2 to M7, M8 and M9 power only | M2 to M7, 730,879 um of wire, no router violation; DRC clean beyond the stock blocks' rule classes (deck on 94 of 468 windows); LVS clean (SRAMs as LEF pins) | sign-off |
-| Static IR, func | 2.4% at the workload's power | 0.79% VDD, 0.79% VSS at 83.35 mW on the dense-scene workload (estimate: SRAM power as given, 4 and 2 mW) | sign-off (power, ir) |
-| Static IR, shift | 3% at 1.25 times shift power | 1.04% VDD, 0.99% VSS at 1.25 times (39.58 mW at 1x: random scan data in all groups, 0.2 mW a macro), on the routed layout with typical Liberty (an estimate, typical-only SRAM views) | `make ir-shift` on the final layout |
-| Electrical | Liberty's and the SDC's slew and capacitance limits, a buffer behind every port | 359 pins over 0.32 ns at SS, `test_mode` unbuffered (1.33 ns); 4 ports without a buffer (a miss) | sign-off |
-| Scan | 16 chains within 5%, no group over 27% | 16 chains of 634 to 635 flops, 3 lockup latches; groups 23.5 to 26.4%; chain check passes on the final netlist; the shift simulation passes on the final netlist (0 mismatches; 2,288, 1,869, 1,362 and 1,370 flops clocked in capture by group) | `make check-final`, `make scan-shift-final` |
+| Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | SS: WNS +1.6 ps (r12 straight from routing: -12.2 ps on 9 endpoints); TT +115.3 ps; FF +166.2 ps | sign-off run 5 |
+| Hold, func | SS, TT and FF, 8 ps uncertainty | +8.3 ps SS, +10.4 ps TT, +1.8 ps FF | sign-off run 5 |
+| Shift mode | setup and hold at SS, TT and FF | setup +1,315 ps; hold +2.5 ps SS, +6.8 ps TT, +1.8 ps FF | sign-off run 5 |
+| Capture mode | setup and hold at SS, TT and FF | setup +1,424 ps; hold +5.8 ps SS, +9.4 ps TT, +1.8 ps FF | sign-off run 5 |
+| Clock trees | four group trees of `clk` at one insertion delay, group means within 30 ps, register skew inside a group at most 50 ps at SS, clock slew at most 60 ps at TT | group means 403.1 to 425.0 ps at SS in func, spread 21.9 ps (13.9 ps at FF; 25.6 ps at SS in capture); register skew inside groups 0 to 3: 43.8, 43.3, 72.4 and 120.5 ps at SS (two misses); sign-off: mean clk arrival at the port registers 416.6 ps at SS, port-register skew 29.1 ps (limit 50), clock slew up to 199 ps at TT on 62 register clock pins (a miss) | `make clock-report` on r12's final database, sign-off run 5 |
+| Placed instances | about 50,000 (estimate), 100,000 planned ceiling | 93,432 cells synthesized, 107,100 standard cells placed after the tree, repair and hold buffers (228,961 instances with fill, decap and taps) | sign-off (size), `scripts/check_vt.py` |
+| Outline | at most 43,460 um2 (locked goal) | 42,997 um2, 245.38 x 175.23 um | sign-off (goals) |
+| Utilization | 54 to 56% of the area outside macros, halos and keep-out on the final layout | 54.8% (13,833 um2 of cells in 25,220 um2) | `scripts/check_floorplan.py --final` |
+| SLVT share | at most 32% of cells | 5.2% (after the Vt swap of 119 cells) | `scripts/check_vt.py` |
+| Routing | signals on M2 to M7, M8 and M9 power only | M2 to M7, 767,293 um of wire, no router violation; DRC clean beyond the stock blocks' rule classes (deck on 90 of 450 windows); LVS clean (SRAMs as LEF pins) | sign-off run 5 |
+| Static IR, func | 2.4% at the workload's power | 0.75% VDD (5.26 mV), 0.80% VSS (5.63 mV) at 83.99 mW on the dense-scene workload (estimate: SRAM power as given, 4 and 2 mW); the project's map at 1.25 times 52.7 mW reads 0.93% and 0.97% | sign-off run 5 (power, ir), `make ir-estimate` |
+| Static IR, shift | 3% at 1.25 times shift power | 0.74% VDD, 0.86% VSS at 1.25 times (40.18 mW at 1x: random scan data in all groups, 0.2 mW a macro), on r12's final layout, typical Liberty (an estimate, typical-only SRAM views) | `make ir-shift` |
+| Electrical | Liberty's and the SDC's slew and capacitance limits, a buffer behind every port | 437 pins over 0.32 ns at SS (164 at TT, 223 at FF), the worst 0.578 ns on `rec_b[88]`, one BUFx2 of the candidate router driving 16 gates in the four heap queues (a miss); capacitance met; every port buffered | sign-off run 5 |
+| Scan | 16 chains within 5%, no group over 27% | 16 chains of 635 to 636 flops, 3 lockup latches; chain check passes on the final netlist; the shift and capture simulation passes on the final netlist (0 mismatches; 2,552, 1,591, 1,362 and 1,476 flops clocked in capture by group) | `make check-final`, `make scan-shift-final` |
 | Decoder rate | at least 1,990 anchors per 1,000 cycles | 2,000 | sign-off bench, workload run |
 | Heap insertion | at most 16 cycles | 14.02 | sign-off bench, flood run |
-| Coverage | 90% of lines and of branches | passes (6 of 6 items), in CI | sign-off coverage |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 19 of 20; on the RTL and bench of commit 7f8b95d 29 of 30 and 20 of 20 (one survivor, listed below) | sign-off mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, record (a miss) | sign-off run 3 |
+| Coverage | 90% of lines and of branches | passes (6 of 6 items) | sign-off coverage |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20 (one survivor, listed below) | sign-off mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open: clocks, electrical; not applicable: frozen, antenna, levels (a miss) | sign-off run 6 |
 
 The RTL is frozen at commit 4f0f0fd (see the specification's RTL freeze
 section). From then on an RTL change needs a reason from a report, a review
@@ -99,7 +96,8 @@ stages can also be run one by one:
 | `make grt` | global route, the trees balanced again on the routes, repair in func |
 | `make hold-shift`, `make hold-capture` | hold repair in the test modes on the global routes |
 | `make route` | detailed route on M2 to M7 with decap and filler fill |
-| `make eco`, `make final` | the timing ECO stage (`flow/eco.tcl`: repair on the extracted wires, incremental routing of the changed nets, nothing done when nothing is negative), then the final database and netlist with `ECO=1`; by default the final database comes straight from routing |
+| `make eco-vt`, `make final` | the threshold-voltage ECO stage, the default (`ECO=vt`) (`flow/eco_vt.tcl`: cells of the failing setup paths swapped to SLVT on the extracted wires, no placement or routing change), then the final database and netlist from it; r12's closing database was made this way |
+| `make eco`, `make final ECO=1` | the incremental ECO stage (`flow/eco.tcl`: slew and timing repair on the extracted wires, far clock leaves moved, incremental routing of the changed nets); not yet finished on a routed database (see Status); `ECO=0` takes the final database straight from routing |
 | `make gds` | GDS streamed out with the kit's cell layouts |
 | `make views` | hand-off views in `build/flow/views/`: GDS, LEF, Liberty per mode and corner, SPEF per corner, SDC per mode, netlists with and without physical cells, chain definition, IR maps; `scripts/check_views.py` fails on a missing or empty one |
 | `make layout-picture` | the layout picture of this page, `doc/images/layout.svg` |
@@ -136,10 +134,9 @@ seen to fail on a bad input:
 
 ## Status
 
-The table above gives the figures of r10 and its sign-off run 3, the last
-layout that went through the whole sign-off. Run r11 rebuilds every stage on
-the locked outline with the changes below (record: `runs/r11_outline_and_balance.rst`),
-and its figures replace those of r10 once its layout is signed off.
+Records: `runs/r12_channels_and_bounded_route.rst` for r12 (and the runs
+before it in `runs/`), the stage figures in `runs/runs.csv`, and sign-off's
+own figures in `runs/signoff.csv`.
 
 Closed:
 
@@ -151,55 +148,68 @@ Closed:
 - The testbench passes under `signoff` on the RTL (eleven runs, 19 of 19
   items), coverage 1,907 of 1,907 lines and 1,136 of 1,136 branches, mutants
   29 of 30 and 20 of 20 in control logic; these run in CI.
-- Every stage from synthesis to GDS on the full-size design (r10), and on
-  r11 through global routing: the outline sized from r10's routed cell area
-  to 245.4 x 175.2 um (42,998 um2, goal at most 43,460 um2); port buffers on
-  every input and the test controls' trees built before the clock tree;
-  leaves split, stray registers given leaves, the tree builder's late delay
-  chains shortened and early leaves delayed, on placement estimates and again
-  on the global routes.
+- The layout on the locked outline (r12): 245.38 x 175.23 um, 42,997 um2
+  against at most 43,460 um2, 54.8% utilization; port buffers on every input
+  and the test controls' trees built before the clock tree; detailed routing
+  with no violation in nine iterations (1 h 19 min at ten threads), after a
+  soft placement blockage over the heap RAM channel removed the M6 shorts that
+  stopped r11's route; DRC, LVS, routing, IR and power pass at sign-off.
+- Setup and hold in func, shift and capture at SS, TT and FF on sign-off's
+  extraction, after the threshold-voltage ECO stage (`make eco-vt`: 119 cells
+  to SLVT, no wire changed) took func setup at SS from -12.2 to +1.6 ps on
+  its own extraction. Sign-off run 5 met every setup and hold check, the
+  thinnest being +1.6 ps (func setup, SS) and +1.8 ps (hold, FF, every mode).
+- Hold padding by class: 7,839 hold buffers after the test-mode stages
+  (5,158 on shift links, 160 on macro inputs, 2,521 functional), against
+  8,186 on r11 and 8,012 after r10's tree stage alone; capture mode added 894
+  from a worst of -18.1 ps once the `pclk` tree was balanced again on the
+  global routes (r11: 1,303 from -46.1 ps).
 - Hand-off views (`make views`), checked by `scripts/check_views.py`, and IR
-  maps of both modes with their pictures, run in full on r10's layout.
-- CI within 20 minutes at its default of eight cores: 778 s, 10 of 10 steps
-  passed, on a clone with the files of commit 36530fa beside a ten-thread
-  layout run; a clean clone of commit 2a9a6d5 passed 10 of 10 in 1,148 s,
-  just inside the aim. A clean clone of commit 8ea408e passed 10 of 10 in
-  1,636 s with `CI_CORES=5`, beside the ten-thread global routing stage.
+  maps of both modes with their pictures (`doc/images/ir_func.png`,
+  `doc/images/ir_shift.png`), on r12's closing layout: func 0.93% and 0.97%,
+  shift 0.74% and 0.86% at 1.25 times the power, against 3%. The integration
+  notes (`doc/integration.rst`) give r12's outline, pins, keep-out, insertion
+  delay, chains, lockup latches and IR figures.
+- CI within 20 minutes on an idle machine: a clean clone of commit 2a9a6d5
+  passed 10 of 10 in 1,148 s; a clean clone of commit 8a636c4 passed 10 of
+  10 in 1,238 s with `CI_CORES=4` beside a ten-thread detailed route.
 
 Open:
 
-- The routed layout of r11. Its detailed route did not converge: it was
-  stopped in its fifteenth iteration (3 h 20 min) at 21 violations, all in
-  the channel between the heap macros of heaps 0 and 2 (x 40 to 60 um, y 130
-  to 140 um, on M6 and M4), where global routing had overflowed too. The
-  router writes no database until it reaches zero or its iteration limit,
-  so r11 has no routed database and no sign-off.
-- Sign-off of a layout on the locked outline: every row of
-  `signoff/pending` still holds r10's figures.
-- The timing ECO stage has run its repair on r10's routed database (setup
-  -47.6 to -4.0 ps by 29 resizes, with incremental global routing) but not
-  yet its detailed routing of the changed nets.
-- `make signoff` from a clean checkout in one go, and the release.
+- Clock slew and skew inside groups. 112 leaf buffers of the tree stand more
+  than 15 um from the centre of their registers, on the far side of a box
+  macro or in the heap RAM channel, where the legalizer put them after the
+  tree builder had placed them on a macro; the worst see 199 ps of clock
+  slew at TT against 60 ps (62 register clock pins), and register skew at SS
+  reaches 72.4 ps in group 2 and 120.5 ps in group 3 against the project's
+  50 ps (`make clock-report`). The incremental ECO stage that moves those
+  leaves onto their registers was stopped at 1.45 million router violations
+  (see the record); the fix belongs in the tree stage.
+- Slew: 437 pins over the 0.32 ns limit at SS, the worst on nets that cross
+  the four heaps from the candidate router (`rec_b[88]`: one BUFx2 driving
+  16 gates, 0.578 ns). The ECO stage's slew repair on extracted wires took its
+  own count from 519 to 72 pins, but its changes could not be routed.
+- `make signoff` from a clean checkout in one go, and the release. The
+  hand-off views and IR maps of r12 were written by `make views` on the
+  closing layout, stage by stage rather than from a clean checkout.
 
 Known weaknesses:
 
 - The func and capture checks time the shift links (Q to SI), because the
   scan flop's check arc on SI has no condition that case analysis removes.
-  Hold repair pads them in every mode: 5,141 of r11's 8,186 hold buffers end
-  on an SI pin. About 44% of the links need padding even where both flops
-  share a leaf.
-- On r11's global routes two leaves of heap 3's record gate stand 84 to 94 ps
-  after group 2's mean, and the suppressor's read-gate leaves 51 to 55 ps
-  after group 3's; the global routing stage does not move late leaves, since
-  feeding them from one level higher made a group's latest register 275 ps
-  late.
-- Balancing the group means again at global routing left the `pclk` tree
-  early against them, which cost 1,303 hold buffers in capture mode.
-- The router's memory: r11's detailed route held 27.0 GB seven minutes into
-  its first iteration and peaked at 39.8 GB of the machine's 48 GB, at ten
-  threads (r10: 28.2 and 40.7 GB). Capping glibc's malloc arenas at four did
-  not lower it, so the cap is gone; no cause inside the router has been found,
-  and a second routing run cannot share the machine.
+  Hold repair pads them in every mode: 5,158 of r12's 7,839 hold buffers end
+  on an SI pin.
+- Hold slack is thin: +1.8 ps at FF in every mode on r12.
+- The incremental ECO stage (`ECO=1`) has not yet finished on a routed
+  database: with changes spread by a legalization of every cell, its router
+  stood at 1,451,671 violations 30% into its first iteration. The
+  threshold-voltage stage serves only where a Vt swap is enough.
+- The router's memory: r12's detailed route peaked at 41.4 GB of the
+  machine's 48 GB at ten threads (r11: 39.8 GB, r10: 40.7 GB). Capping
+  glibc's malloc arenas did not lower it, and no cause inside the router has
+  been found; a second routing run cannot share the machine.
+- The box row's east end: the box macros' read data crosses the fourth box
+  macro on M6, where global routing overflows first (9 edges on r12).
 - The bench compared box-port beats while `test_mode` was high, which failed
   the gate-level crossing run from random starts; it now checks the box port
   in functional mode only, so nothing checks that port in test mode.
@@ -215,10 +225,8 @@ Known weaknesses:
   area error is up to one lattice cell for each cell that the other box's edge
   crosses.
 - The functional IR map counts each macro at the requirement's 4 and 2 mW,
-  while sign-off's power figure (83.35 mW on r10) also adds the macros'
-  Liberty power; scaled to that total, the r10 map's drop would be about
-  1.5% instead of 0.97%.
-- DRC ran on 94 of the die's 468 windows (sign-off's sample); the other
+  while sign-off's power figure also adds the macros' Liberty power.
+- DRC ran on 90 of the die's 450 windows (sign-off's sample); the other
   windows have not been checked.
 
 ## Repository
