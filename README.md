@@ -170,9 +170,10 @@ Closed:
   shift 0.74% and 0.86% at 1.25 times the power, against 3%. The integration
   notes (`doc/integration.rst`) give r12's outline, pins, keep-out, insertion
   delay, chains, lockup latches and IR figures.
-- CI within 20 minutes on an idle machine: a clean clone of commit 2a9a6d5
-  passed 10 of 10 in 1,148 s; a clean clone of commit 8a636c4 passed 10 of
-  10 in 1,238 s with `CI_CORES=4` beside a ten-thread detailed route.
+- CI within 20 minutes on an idle machine: a clean clone of commit c8976a1
+  passed 10 of 10 in 855 s at the default eight cores (2a9a6d5: 1,148 s); a
+  clean clone of commit 8a636c4 passed 10 of 10 in 1,238 s with
+  `CI_CORES=4` beside a ten-thread detailed route.
 
 Open:
 
