@@ -98,7 +98,7 @@ grt: cts
 	$(call stage,grt,$(BUILD)/cts.odb flow/grt.tcl flow/clock_balance.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/grt.odb,$(call run,grt,cts))
 
 # Hold repair in the test modes on the global routes, each in a session of its own
-HOLD_INPUTS := flow/hold.tcl $(STAGE_INPUTS) constraints/shift.sdc constraints/capture.sdc
+HOLD_INPUTS := flow/hold.tcl flow/clock_balance.tcl $(STAGE_INPUTS) constraints/shift.sdc constraints/capture.sdc
 hold-shift: grt
 	$(call stage,hold_shift,$(BUILD)/grt.odb $(HOLD_INPUTS),$(STAGE_SETTINGS),$(BUILD)/hold_shift.odb,MODE=shift OUTPUT=hold_shift $(call run,hold,grt,hold_shift))
 

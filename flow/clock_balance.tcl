@@ -54,6 +54,110 @@ proc leaf_buffers {} {
   return $leaves
 }
 
+# Leaf buffers far from their registers
+# On r12, 113 leaf buffers stood more than 15 um from the centre of their
+# registers after the tree stage (35 of the leaves counted this way before
+# it were clock gates placed by global placement), up to 72 um away, nearly
+# all on the far side of a box or heap macro or inside the heap RAM channel:
+# the tree builder puts a leaf buffer at the centre of its cluster, which can
+# fall on a macro, and the legalizer then takes the nearest free site, which
+# can lie on the macro's other side. Their wires crossed the macros, and
+# sign-off read up to 199 ps of clock slew at TT on 62 register clock pins
+# (at most 60 ps), and skew inside groups 2 and 3 reached 72 and 121 ps at
+# SS. A leaf buffer (one whose loads drive no clock net and include no macro)
+# more than limit um from the centre of its loads moves onto the load nearest
+# that centre, which stands on a row, so that the legalizer that follows puts
+# it beside its registers. Other tree buffers are left where they are: a
+# repeater on a trunk is far from its one load on purpose. The SRAM clock
+# buffers are left alone. Returns the number of buffers moved; with move 0
+# they are only counted.
+proc pull_far_leaves {stage limit {move 1}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set worst 0.0
+  foreach inst [leaf_buffers] {
+    if {[$inst getPlacementStatus] ni {PLACED UNPLACED}} continue
+    set net [[$inst findITerm Y] getNet]
+    set leaf 1
+    set points {}
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set load [$pin getInst]
+      if {[[$load getMaster] isBlock]} {
+        set leaf 0
+        break
+      }
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          set leaf 0
+        }
+      }
+      lappend points [$load getLocation]
+    }
+    if {!$leaf || [llength $points] == 0} continue
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+    if {$distance <= $limit} continue
+    set nearest {}
+    foreach point $points {
+      lassign $point load_x load_y
+      set gap [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
+      if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap $load_x $load_y]
+      }
+    }
+    if {$move} {
+      $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+      $inst setPlacementStatus PLACED
+    }
+    set worst [expr {max($worst, $distance)}]
+    incr moved
+  }
+  puts [format "%s: %d leaf buffers more than %.0f um from the centre of their registers%s (farthest %.1f um)" \
+    $stage $moved $limit [expr {$move ? ", moved onto them" : ""}] $worst]
+  return $moved
+}
+
+# Legalize with the far leaves moved back to their registers first
+proc legalize_near_leaves {stage} {
+  pull_far_leaves $stage 15.0
+  detailed_placement
+}
+
+# Clock gates that drive a tree
+# Synthesis gives every clock gate ICGx1. Once the tree is built, a gate that
+# drives tree buffers, or more than eight register clock pins, carries a
+# whole subtree: on r12 the suppressor's candidate gate, an ICGx1 ahead of
+# its subtree root, took 67.8 ps at FF, and its registers were among the
+# latest of group 3. Such gates take ICGx3, whose clock-to-output delay
+# depends far less on the load. Returns the number of gates resized.
+proc upsize_tree_gates {stage} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set registers [llength [register_loads $net]]
+    set buffers 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [is_tree_buffer [$pin getInst]]} {
+        incr buffers
+      }
+    }
+    if {$buffers == 0 && $registers <= 8} continue
+    $inst swapMaster $master
+    incr resized
+  }
+  puts "$stage: $resized clock gates that drive a tree resized to ICGx3"
+  return $resized
+}
+
 # Half perimeter of the box around a list of pins, in um
 proc pins_hpwl {pins} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -574,7 +678,7 @@ proc delay_apb_tree {stage routed} {
       $load connect $feed
     }
     incr added $count
-    detailed_placement
+    legalize_near_leaves $stage
     if {$routed} {
       global_route -end_incremental -allow_congestion
       estimate_parasitics -global_routing

@@ -46,6 +46,12 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
+# Clock gates that carry a subtree take a stronger cell, and leaf buffers
+# that the builder put over a macro are taken back to their registers
+# before anything is legalized (upsize_tree_gates and pull_far_leaves in
+# flow/clock_balance.tcl give the reasons).
+upsize_tree_gates cts
+
 # Find the leaf nets below a group net
 # A leaf net is driven by a tree buffer and loads a register clock pin.
 proc tree_leaves {root} {
@@ -171,7 +177,7 @@ estimate_parasitics -placement
 set clock_ports {clk pclk scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set buffered [buffer_input_ports $clock_ports BUFx12f_ASAP7_75t_L CLOCK]
 puts "cts: port buffers on [llength $buffered] clock inputs: $buffered"
-detailed_placement
+legalize_near_leaves cts
 estimate_parasitics -placement
 
 # Split wide leaves and give stray registers leaves of their own
@@ -184,7 +190,7 @@ for {set group 0} {$group < 4} {incr group} {
 }
 split_wide_leaves 30.0 20.0
 isolate_mixed_registers $group_roots [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-detailed_placement
+legalize_near_leaves cts
 estimate_parasitics -placement
 
 # Balance the registers inside each group
@@ -199,7 +205,7 @@ for {set round 0} {$round < 3} {incr round} {
 set leaf_delay [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 for {set round 0} {$round < 3} {incr round} {
   if {[balance_leaves $group_roots 12.0 18.0 $leaf_delay [expr {$round == 0}]] == 0} break
-  detailed_placement
+  legalize_near_leaves cts
   estimate_parasitics -placement
 }
 report_late_leaves $group_roots 3
@@ -297,7 +303,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   if {!$added} break
-  detailed_placement
+  legalize_near_leaves cts
   estimate_parasitics -placement
 }
 
@@ -306,23 +312,24 @@ for {set round 0} {$round < 3} {incr round} {
 delay_apb_tree cts 0
 
 report_clock_skew > $reports/cts_skew_before_repair.rpt
-detailed_placement
+legalize_near_leaves cts
 estimate_parasitics -placement
 
 # Repair slew and capacitance
 # The chains were stitched after placement's repair, so scan outputs that
 # reach far neighbours are seen here first.
 repair_design_with_test_controls
-detailed_placement
+legalize_near_leaves cts
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
-detailed_placement
+legalize_near_leaves cts
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+pull_far_leaves cts 15.0 0
 
 # Reports
 report_hold_buffers $reports/cts_hold_buffers.rpt

@@ -82,7 +82,7 @@ for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   set changed [shorten_delay_chains $group_roots 12.0 15.0]
   incr changed [balance_leaves $group_roots 12.0 18.0 $leaf_delay 0]
-  detailed_placement
+  legalize_near_leaves grt
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   if {$changed == 0} break
@@ -100,7 +100,7 @@ for {set round 0} {$round < 2} {incr round} {
       incr added $count
     }
   }
-  detailed_placement
+  legalize_near_leaves grt
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   if {!$added} break
@@ -118,9 +118,16 @@ estimate_parasitics -global_routing
 report_clock_skew > $reports/grt_skew_balanced.rpt
 
 # Repair slew and capacitance on routed lengths, the test controls included
-repair_design_with_test_controls
+# On r12 this repair left no miss on the global routes, yet sign-off read
+# 437 pins over the 0.32 ns slew limit at SS on the extracted wires, on 87
+# nets: 48 driven by the INVx1 that restores Q after a scan flop's QN, over
+# 70 to 100 um, and the rec_b nets of the candidate router (one BUFx2 for 16
+# gates in four heap queues, 0.315 ns on the global routes, 0.578 ns
+# extracted). Repair therefore aims 30% inside the slew limit and 10% inside
+# the capacitance limit.
+repair_design_with_test_controls -slew_margin 30 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+legalize_near_leaves grt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -129,11 +136,12 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
-detailed_placement
+legalize_near_leaves grt
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_timing.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
+pull_far_leaves grt 15.0 0
 
 # Read the overflow from the router's final congestion table
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> max_h max_v overflow]} {

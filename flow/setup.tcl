@@ -98,14 +98,17 @@ proc buffer_input_ports {ports master {sig_type SIGNAL}} {
 }
 
 # Repair slew, capacitance and fanout with the test controls as ordinary nets
-# The functional constraints hold scan_en and test_mode at 0, and repair
-# leaves a constant net alone, so each functional stage lifts the case
-# analysis around its repair and sets it again after.
-proc repair_design_with_test_controls {} {
-  set controls [get_ports {scan_en test_mode}]
-  unset_case_analysis $controls
-  repair_design
-  set_case_analysis 0 $controls
+# Each mode's constraints hold scan_en and test_mode constant, and repair
+# leaves a constant net alone, so each stage lifts the case analysis around
+# its repair and sets the mode's values again after (test_mode, scan_en:
+# 0 and 0 in func, 1 and 1 in shift, 1 and 0 in capture). Further arguments
+# go to repair_design.
+proc repair_design_with_test_controls {args} {
+  set values [dict get {func {0 0} shift {1 1} capture {1 0}} $::mode]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design {*}$args
+  set_case_analysis [lindex $values 0] [get_ports test_mode]
+  set_case_analysis [lindex $values 1] [get_ports scan_en]
 }
 
 # Count the hold buffers by the pins that their chains end on
