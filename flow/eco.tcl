@@ -7,12 +7,28 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* DFFLQN*}
 set setup_margin 5
 set hold_margin 5
 
-# Extract the routed wires and read them for both corners
+# Extract the routed wires in a session of its own and read them for both corners
 # The kit's rules hold one process model, so both corners get the same
 # values. The resizer then times the unchanged nets on their extracted wires.
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco_${mode}_before.spef
+# Extraction rewrites each net's wires in an ordered form that drops the
+# router's patch shapes (181,645 RECT patches on r12). This stage used to
+# extract in the session that routes, and its detailed route on r12 stood at
+# 1.5 million violations 30% into its first iteration, with 19 nets to route
+# as with 3,603. With the extraction in a session of its own, the same
+# 3,603 nets stood at 8,472 violations at 30% and 21,181 at 80% of that
+# iteration (r12's full route: 8,783 at 30%, 37,765 at its end). The
+# database that this stage routes and writes is never extracted.
+set script [open $build/eco_extract.tcl w]
+puts $script "read_db $build/$::env(INPUT).odb"
+puts $script "define_process_corner -ext_model_index 0 routed"
+puts $script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $script "write_spef $build/eco_${mode}_before.spef"
+close $script
+file delete $build/eco_${mode}_before.spef
+exec openroad -no_init -no_splash -exit -threads 4 $build/eco_extract.tcl >@ stdout 2>@ stderr
+if {![file exists $build/eco_${mode}_before.spef]} {
+  error "eco: the extraction session wrote no SPEF"
+}
 foreach corner [sta::scenes] {
   read_spef -corner $corner $build/eco_${mode}_before.spef
 }
