@@ -112,7 +112,7 @@ route: hold-capture
 
 # Timing ECO on the routed database, on its extracted wires
 eco: route
-	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/eco.odb,$(call run,eco,route))
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl flow/clock_balance.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/eco.odb,$(call run,eco,route))
 
 # Timing ECO by threshold-voltage swap: no placement or routing change
 eco-vt: route

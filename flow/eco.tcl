@@ -50,81 +50,21 @@ proc electrical_misses {} {
 }
 
 # Clock leaf buffers far from their registers
-# On r12 the leaf buffers of several heap queue and record gates stood just
-# east of the fourth box macro (x 156 to 159 um), where the legalizer had put
-# them, while their registers lay in the box row's channels west of it
-# (x 116 to 136 um), up to 72 um away. Their wires crossed the macro, and
-# sign-off read up to 199 ps of clock slew at TT on 62 register clock pins,
-# against 60 ps. On that database 112 leaf buffers stood more than 15 um from
-# the centre of their loads, nearly all on the far side of a macro or inside
-# the heap RAM channel: the tree builder puts a leaf buffer at the centre of
-# its cluster, which can fall on a macro, and the legalizer then takes the
-# nearest free site, which can lie on the macro's other side. A leaf buffer
-# (one whose loads drive no clock net) more than 15 um from the centre of its
-# loads moves onto the load nearest that centre, so that it cannot land on a
-# macro again; the legalizer puts it on the nearest free site, and its input
-# and output nets are routed again.
-proc far_leaves {limit} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set far {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set leaf 1
-    set sum_x 0.0
-    set sum_y 0.0
-    set loads 0
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set load [$pin getInst]
-      if {[[$load getMaster] isBlock]} {
-        set leaf 0
-        break
-      }
-      foreach output [$load getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-          set leaf 0
-        }
-      }
-      lassign [$load getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
-    }
-    if {!$leaf || $loads == 0} continue
-    set centre_x [expr {$sum_x / $loads}]
-    set centre_y [expr {$sum_y / $loads}]
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
-    if {$distance <= $limit} continue
-    set nearest {}
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      lassign [[$pin getInst] getLocation] load_x load_y
-      set gap [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
-      if {$nearest eq "" || $gap < [lindex $nearest 0]} {
-        set nearest [list $gap $load_x $load_y]
-      }
-    }
-    lappend far [list $inst [lindex $nearest 1] [lindex $nearest 2] $distance $loads]
-  }
-  return $far
-}
-set far [far_leaves 15.0]
+# The tree stage moves leaf buffers that stand more than 15 um from the
+# centre of their registers back onto them before each legalization
+# (pull_far_leaves in flow/clock_balance.tcl gives the reason); any left on
+# the routed database are moved here, and their nets routed again.
+source flow/clock_balance.tcl
+set far [pull_far_leaves eco 15.0 0]
 
 lassign [slacks] setup hold
 lassign [electrical_misses] slews caps
-puts "eco: [llength $far] clock leaf buffers more than 15 um from the centre of their loads"
 puts [format "eco: %s before, extracted: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance misses" \
   $mode $setup $hold $slews $caps]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco_${mode}_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco_${mode}_hold_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_${mode}_electrical_before.rpt
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $caps == 0 && [llength $far] == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $caps == 0 && $far == 0} {
   puts "eco: nothing to repair"
   return
 }
@@ -142,11 +82,7 @@ foreach inst [$block getInsts] {
 # are left alone, since repair_timing works on data paths only.
 remove_fillers
 global_route -start_incremental
-foreach entry $far {
-  lassign $entry inst x y distance loads
-  puts [format "eco: leaf %s (%d loads), %.1f um from the centre of its loads, moved onto its nearest load" [$inst getName] $loads $distance]
-  $inst setLocation $x $y
-}
+pull_far_leaves eco 15.0
 if {$slews > 0 || $caps > 0} {
   repair_design_with_test_controls
 }
