@@ -6,12 +6,16 @@
 # 21,740 endpoints, with every hold check met; the incremental ECO stage
 # (flow/eco.tcl) could not route its changes there. This stage swaps the
 # cells of the failing setup paths to SLVT, round by round, and takes back
-# any swap that sits on a hold path which then falls under its floor.
+# any swap that sits on a hold path which then falls under its floor. It
+# then moves the cells of the failing hold paths one flavour slower where
+# their setup slack allows (see below).
 
 set reports $build/reports
 file mkdir $reports
 set setup_target 3.0
 set hold_floor 1.5
+set hold_target 2.0
+set hold_swap_setup 25.0
 set slvt_cap 0.32
 
 # Extract the routed wires in a session of its own and read them for both corners
@@ -115,9 +119,114 @@ for {set round 0} {$round < 8 && [setup_wns] < $setup_target} {incr round} {
   if {$taken_back == [llength $changed]} break
 }
 
+# Hold by a slower flavour
+# On r13's routed database this stage's extraction read hold -0.6 ps at FF
+# on a shift link timed in func (heap 0's right_less_q[111] QN straight to
+# an SI pin of the suppressor) and -0.06 ps at SS from a heap RAM read
+# through a hold buffer, where the tree stage had left +12.7 ps and the
+# test-mode stages +6.9 ps on the global routes. The cells of each failing
+# hold path, its launching register included and its capturing register
+# left out, move one flavour slower (SLVT to LVT, LVT to RVT), which lengthens
+# the path with no change of footprint, wherever the worst setup slack
+# through the cell is at least hold_swap_setup ps. A round after which setup
+# falls under its target takes its swaps back on the failing setup paths.
+set slowed [dict create]
+set clock_buffers [dict create]
+set slower {SL L L R}
+for {set round 0} {$round < 6 && [hold_wns] < $hold_target} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 3 -slack_max $hold_target]
+  set candidates [dict create]
+  foreach path_end $ends {
+    set points [get_property $path_end points]
+    foreach point [lrange $points 0 end-1] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne ""} {
+        dict set candidates [get_full_name $cell] $cell
+      }
+    }
+    # A path from an SRAM read has no register to slow: the macro's own
+    # clock buffer, which the tree stage gave each macro to clock it ahead of
+    # its flops, is slowed instead, and the setup check after the round
+    # takes it back where the macro's paths can't afford it.
+    set start [sta::sta_to_db_inst [get_cells -of_objects [get_property [lindex $points 0] pin]]]
+    if {[[$start getMaster] isBlock]} {
+      set clock_net [[$start findITerm clk] getNet]
+      if {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL"} {
+        set buffer [[$clock_net getFirstOutput] getInst]
+        if {[string match clkbuf_macro_* [$buffer getName]]} {
+          dict set candidates [$buffer getName] [get_cells [$buffer getName]]
+          dict set clock_buffers [$buffer getName] 1
+        }
+      }
+    }
+  }
+  set changed {}
+  dict for {name cell} $candidates {
+    if {[dict exists $slowed $name] || [dict exists $swapped $name]} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} continue
+    set target ${base}_ASAP7_75t_[dict get $slower $flavour]
+    if {[get_lib_cells -quiet */$target] eq ""} continue
+    set setup_slack 1e30
+    foreach pin [expr {[dict exists $clock_buffers $name] ? {} : [get_pins -quiet -of_objects $cell -filter "direction==output"]}] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $setup_slack} {
+        set setup_slack $slack
+      }
+    }
+    if {$setup_slack < $hold_swap_setup} continue
+    replace_cell $cell $target
+    dict set slowed $name $master
+    lappend changed $name
+    if {$flavour eq "SL"} {
+      incr slvt -1
+    }
+  }
+  if {![llength $changed]} {
+    puts "eco_vt: hold round $round found no cell left to slow"
+    break
+  }
+  # A swapped clock buffer's net loses its extracted parasitics in the
+  # timer, which then read setup -935.6 ps on r13 where a session of its own
+  # on the written database read +3.7 ps; the swaps change no wire, so the
+  # extraction is read again before the round is judged.
+  if {[llength [lmap name $changed {expr {[dict exists $clock_buffers $name] ? $name : [continue]}}]]} {
+    foreach corner [sta::scenes] {
+      read_spef -corner $corner $build/eco_vt.spef
+    }
+  }
+  set taken_back 0
+  if {[setup_wns] < $setup_target} {
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 3 -slack_max $setup_target]
+    set failing [path_cells $ends]
+    foreach name $changed {
+      if {[dict exists $clock_buffers $name]} {
+        dict set failing $name [get_cells $name]
+      }
+    }
+    dict for {name cell} $failing {
+      if {$name in $changed} {
+        set master [dict get $slowed $name]
+        replace_cell $cell $master
+        dict unset slowed $name
+        if {[string match *_SL $master]} {
+          incr slvt
+        }
+        incr taken_back
+      }
+    }
+  }
+  puts [format "eco_vt: hold round %d slowed %d cells, took back %d; setup WNS %.1f ps, hold WNS %.1f ps" \
+    $round [llength $changed] $taken_back [setup_wns] [hold_wns]]
+  if {$taken_back == [llength $changed]} break
+}
+
 # Write the swapped cells down
 set channel [open $reports/eco_vt_swaps.txt w]
 dict for {name master} $swapped {
+  puts $channel "$name $master [get_property [get_cells $name] ref_name]"
+}
+dict for {name master} $slowed {
   puts $channel "$name $master [get_property [get_cells $name] ref_name]"
 }
 close $channel
@@ -126,5 +235,5 @@ set setup [setup_wns]
 set hold [hold_wns]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/eco_vt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/eco_vt_hold.rpt
-puts [format "eco_vt: %s after: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps, SLVT %d of %d cells" \
-  $mode [dict size $swapped] $setup $hold $slvt $std_cells]
+puts [format "eco_vt: %s after: %d cells swapped to SLVT, %d slowed for hold, setup WNS %.1f ps, hold WNS %.1f ps, SLVT %d of %d cells" \
+  $mode [dict size $swapped] [dict size $slowed] $setup $hold $slvt $std_cells]
