@@ -24,3 +24,8 @@ r12,8a636c4,cts,-0.8,-2.2,11.5,,,
 r12,8a636c4,grt,3.5,0.0,-11.0,9,,
 r12,8a636c4,route,-12.2,-27.6,1.8,,0,13632
 r12,1977afa,eco_vt,1.6,,1.8,,0,13632
+r13,86f834e,cts,9.2,0.0,12.7,,,
+r13,86f834e,grt,4.2,0.0,-11.0,41,,
+r13,86f834e,route,-18.4,,-0.6,,0,13612
+r13,86f834e,eco_vt,3.9,,-0.6,,0,13612
+r13,f4483b6,eco_vt,3.9,,4.8,,0,13612

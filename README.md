@@ -9,50 +9,51 @@ tracker as one score-ordered list on a 128-bit AXI4-Stream. Configuration is
 on APB. The block is flat, in ASAP7 at 1.0 GHz, with eleven SRAM macros, full
 scan on four shift-clock groups, and clock gating.
 
-![Layout of run r12](doc/images/layout.svg)
+![Layout of run r13](doc/images/layout.svg)
 
-The final layout of run r12, drawn by `scripts/layout_svg.py` (`make
+The final layout of run r13, drawn by `scripts/layout_svg.py` (`make
 layout-picture`) from its final DEF: standard cells in 2 um tiles coloured by
 unit, the SRAM macros by name, the keep-out for the thermal sensor and
 process monitor, the soft placement blockage over the heap RAM channel, and
 the pin groups on their edges.
 
-The block is **not signed off**. Run r12 (RTL of commit 7f8b95d, flow stages
-of commit 1977afa, `make gds THREADS=10 PLACE_REPAIR_TIMING=1 ECO=vt`) is the
-closing layout on the locked outline: 245.38 x 175.23 um, routed with no
-violation, its last setup misses removed by the threshold-voltage ECO stage.
-`signoff run` ran on it in full twice: run 5 (`--record`) met every setup
-and hold check and ended SIGNOFF FAIL only because `signoff/pending` still
-listed slack, and run 6, with that row removed, ended **SIGNOFF OPEN**: 29
-checks passed (drc, lvs, routing, ir, power, slack, goals and record among
-them), clocks and electrical open, and frozen, antenna and levels not
-applicable. Every remaining sign-off miss has a row with its figure in
-`signoff/pending`. The table gives each target against the figure measured
-on r12; timing comes from sign-off's own extraction at each corner, and every
-figure that involves the SRAMs rests on their typical-only views and is an
-estimate.
+**`signoff run` ends SIGNOFF PASS** on run r13 (sign-off run 8: 31 checks
+passed; frozen, antenna and levels not applicable): setup and hold are met in
+func, shift and capture at SS, TT and FF, with no slew, capacitance or clock
+slew miss and every goal met. The project's own register-skew target is
+**not** met: skew inside clock groups 2 and 3 reaches 85.8 and 112.5 ps at SS
+against 50 ps (`make clock-report`; see Status). Run r13 is the locked
+outline (245.38 x 175.23 um) built by `make signoff` from a clean checkout of
+commit 86f834e in one go (4 h 38 min, ending SIGNOFF FAIL on two hold
+endpoints missed by 0.06 and 0.61 ps, sign-off run 7); the threshold-voltage
+ECO stage's hold round of commit f4483b6 then closed those two endpoints on
+the same routed database, and `make signoff` on that commit, with every stage
+up to detailed routing unchanged, gave sign-off run 8. The table gives each
+target against the figure of run r13 at commit f4483b6; timing comes from
+sign-off's own extraction at each corner, and every figure that involves the
+SRAMs rests on their typical-only views and is an estimate.
 
-| Target | Limit | Measured on r12 | Source |
+| Target | Limit | Measured on r13 | Source |
 |---|---|---|---|
-| Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | SS: WNS +1.6 ps (r12 straight from routing: -12.2 ps on 9 endpoints); TT +115.3 ps; FF +166.2 ps | sign-off run 5 |
-| Hold, func | SS, TT and FF, 8 ps uncertainty | +8.3 ps SS, +10.4 ps TT, +1.8 ps FF | sign-off run 5 |
-| Shift mode | setup and hold at SS, TT and FF | setup +1,315 ps; hold +2.5 ps SS, +6.8 ps TT, +1.8 ps FF | sign-off run 5 |
-| Capture mode | setup and hold at SS, TT and FF | setup +1,424 ps; hold +5.8 ps SS, +9.4 ps TT, +1.8 ps FF | sign-off run 5 |
-| Clock trees | four group trees of `clk` at one insertion delay, group means within 30 ps, register skew inside a group at most 50 ps at SS, clock slew at most 60 ps at TT | group means 403.1 to 425.0 ps at SS in func, spread 21.9 ps (13.9 ps at FF; 25.6 ps at SS in capture); register skew inside groups 0 to 3: 43.8, 43.3, 72.4 and 120.5 ps at SS (two misses); sign-off: mean clk arrival at the port registers 416.6 ps at SS, port-register skew 29.1 ps (limit 50), clock slew up to 199 ps at TT on 62 register clock pins (a miss) | `make clock-report` on r12's final database, sign-off run 5 |
-| Placed instances | about 50,000 (estimate), 100,000 planned ceiling | 93,432 cells synthesized, 107,100 standard cells placed after the tree, repair and hold buffers (228,961 instances with fill, decap and taps) | sign-off (size), `scripts/check_vt.py` |
+| Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | SS: WNS +3.9 ps (+4.2 ps register to register; before the Vt ECO -18.4 ps on the stage's own extraction); TT +121.2 ps; FF +170.2 ps | sign-off run 8 |
+| Hold, func | SS, TT and FF, 8 ps uncertainty | +12.7 ps SS, +11.4 ps TT, +4.8 ps FF (run 7, before the hold round: -0.06 ps SS, -0.61 ps FF) | sign-off runs 7 and 8 |
+| Shift mode | setup and hold at SS, TT and FF | setup +1,374 ps; hold +12.7 ps SS, +11.4 ps TT, +4.8 ps FF | sign-off run 8 |
+| Capture mode | setup and hold at SS, TT and FF | setup +1,398 ps; hold +10.8 ps SS, +11.4 ps TT, +4.8 ps FF | sign-off run 8 |
+| Clock trees | four group trees of `clk` at one insertion delay, group means within 30 ps, register skew inside a group at most 50 ps at SS, clock slew at most 60 ps at TT | clock slew at most 52.5 ps at TT on every register clock pin (r12: 199 ps); group means 382.9 to 398.8 ps at SS in func, spread 16.0 ps (10.9 ps at FF); register skew inside groups 0 to 3: 44.4, 41.5, 85.8 and 112.5 ps at SS (two misses); sign-off: mean clk arrival at the port registers 392.0 ps at SS, port-register skew 20.5 ps (limit 50) | `make clock-report` (func), sign-off run 8 |
+| Placed instances | about 50,000 (estimate), 100,000 planned ceiling | 93,432 cells synthesized, 106,084 standard cells placed after the tree, repair and hold buffers (85,493 without buffers and ties; 228,182 instances with fill, decap and taps) | sign-off (size), `scripts/check_vt.py` |
 | Outline | at most 43,460 um2 (locked goal) | 42,997 um2, 245.38 x 175.23 um | sign-off (goals) |
-| Utilization | 54 to 56% of the area outside macros, halos and keep-out on the final layout | 54.8% (13,833 um2 of cells in 25,220 um2) | `scripts/check_floorplan.py --final` |
-| SLVT share | at most 32% of cells | 5.2% (after the Vt swap of 119 cells) | `scripts/check_vt.py` |
-| Routing | signals on M2 to M7, M8 and M9 power only | M2 to M7, 767,293 um of wire, no router violation; DRC clean beyond the stock blocks' rule classes (deck on 90 of 450 windows); LVS clean (SRAMs as LEF pins) | sign-off run 5 |
-| Static IR, func | 2.4% at the workload's power | 0.75% VDD (5.26 mV), 0.80% VSS (5.63 mV) at 83.99 mW on the dense-scene workload (estimate: SRAM power as given, 4 and 2 mW); the project's map at 1.25 times 52.7 mW reads 0.93% and 0.97% | sign-off run 5 (power, ir), `make ir-estimate` |
-| Static IR, shift | 3% at 1.25 times shift power | 0.74% VDD, 0.86% VSS at 1.25 times (40.18 mW at 1x: random scan data in all groups, 0.2 mW a macro), on r12's final layout, typical Liberty (an estimate, typical-only SRAM views) | `make ir-shift` |
-| Electrical | Liberty's and the SDC's slew and capacitance limits, a buffer behind every port | 437 pins over 0.32 ns at SS (164 at TT, 223 at FF), the worst 0.578 ns on `rec_b[88]`, one BUFx2 of the candidate router driving 16 gates in the four heap queues (a miss); capacitance met; every port buffered | sign-off run 5 |
+| Utilization | 54 to 56% of the area outside macros, halos and keep-out on the final layout | 54.8% (13,813 um2 of cells in 25,220 um2) | `scripts/check_floorplan.py --final` |
+| SLVT share | at most 32% of cells | 5.0% (96 cells swapped to SLVT by the Vt ECO) | `scripts/check_vt.py` |
+| Routing | signals on M2 to M7, M8 and M9 power only | M2 to M7, 764,131 um of wire, no router violation; DRC clean beyond the stock blocks' rule classes (deck on 90 of 450 windows); LVS clean (SRAMs as LEF pins) | sign-off run 8 |
+| Static IR, func | 2.4% at the workload's power | 0.75% VDD (5.26 mV), 0.80% VSS (5.62 mV) at 83.79 mW on the dense-scene workload (estimate: SRAM power as given, 4 and 2 mW) | sign-off run 8 (power, ir) |
+| Static IR, shift | 3% at 1.25 times shift power | see Status: `make views` on r13 | `make ir-shift` |
+| Electrical | Liberty's and the SDC's slew and capacitance limits, a buffer behind every port | no pin over a limit: worst slew 0.305 ns at SS, 0.317 ns at FF (limit 0.32; r12: 437 pins over, worst 0.578 ns); capacitance met; every port buffered | sign-off run 8 |
 | Scan | 16 chains within 5%, no group over 27% | 16 chains of 635 to 636 flops, 3 lockup latches; chain check passes on the final netlist; the shift and capture simulation passes on the final netlist (0 mismatches; 2,552, 1,591, 1,362 and 1,476 flops clocked in capture by group) | `make check-final`, `make scan-shift-final` |
 | Decoder rate | at least 1,990 anchors per 1,000 cycles | 2,000 | sign-off bench, workload run |
 | Heap insertion | at most 16 cycles | 14.02 | sign-off bench, flood run |
 | Coverage | 90% of lines and of branches | passes (6 of 6 items) | sign-off coverage |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20 (one survivor, listed below) | sign-off mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed; open: clocks, electrical; not applicable: frozen, antenna, levels (a miss) | sign-off run 6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 31 passed; not applicable: frozen, antenna, levels | sign-off run 8 |
 
 The RTL is frozen at commit 4f0f0fd (see the specification's RTL freeze
 section). From then on an RTL change needs a reason from a report, a review
@@ -96,8 +97,8 @@ stages can also be run one by one:
 | `make grt` | global route, the trees balanced again on the routes, repair in func |
 | `make hold-shift`, `make hold-capture` | hold repair in the test modes on the global routes |
 | `make route` | detailed route on M2 to M7 with decap and filler fill |
-| `make eco-vt`, `make final` | the threshold-voltage ECO stage, the default (`ECO=vt`) (`flow/eco_vt.tcl`: cells of the failing setup paths swapped to SLVT on the extracted wires, no placement or routing change), then the final database and netlist from it; r12's closing database was made this way |
-| `make eco`, `make final ECO=1` | the incremental ECO stage (`flow/eco.tcl`: slew and timing repair on the extracted wires, far clock leaves moved, incremental routing of the changed nets); not yet finished on a routed database (see Status); `ECO=0` takes the final database straight from routing |
+| `make eco-vt`, `make final` | the threshold-voltage ECO stage, the default (`ECO=vt`) (`flow/eco_vt.tcl`: cells of the failing setup paths swapped to SLVT, then the cells of the failing hold paths one flavour slower, on the extracted wires, no placement or routing change), then the final database and netlist from it; r13's closing database was made this way |
+| `make eco`, `make final ECO=1` | the incremental ECO stage (`flow/eco.tcl`: slew and timing repair on the extracted wires, far clock leaves moved, incremental routing of the changed nets); it has not yet written a routed database (see Status); `ECO=0` takes the final database straight from routing |
 | `make gds` | GDS streamed out with the kit's cell layouts |
 | `make views` | hand-off views in `build/flow/views/`: GDS, LEF, Liberty per mode and corner, SPEF per corner, SDC per mode, netlists with and without physical cells, chain definition, IR maps; `scripts/check_views.py` fails on a missing or empty one |
 | `make layout-picture` | the layout picture of this page, `doc/images/layout.svg` |
@@ -134,9 +135,9 @@ seen to fail on a bad input:
 
 ## Status
 
-Records: `runs/r12_channels_and_bounded_route.rst` for r12 (and the runs
-before it in `runs/`), the stage figures in `runs/runs.csv`, and sign-off's
-own figures in `runs/signoff.csv`.
+Records: `runs/r13_leaves_and_release_run.rst` for r13 (and the runs before
+it in `runs/`), the stage figures in `runs/runs.csv`, and sign-off's own
+figures in `runs/signoff.csv`.
 
 Closed:
 
@@ -148,69 +149,88 @@ Closed:
 - The testbench passes under `signoff` on the RTL (eleven runs, 19 of 19
   items), coverage 1,907 of 1,907 lines and 1,136 of 1,136 branches, mutants
   29 of 30 and 20 of 20 in control logic; these run in CI.
-- The layout on the locked outline (r12): 245.38 x 175.23 um, 42,997 um2
-  against at most 43,460 um2, 54.8% utilization; port buffers on every input
-  and the test controls' trees built before the clock tree; detailed routing
-  with no violation in nine iterations (1 h 19 min at ten threads), after a
-  soft placement blockage over the heap RAM channel removed the M6 shorts that
-  stopped r11's route; DRC, LVS, routing, IR and power pass at sign-off.
+- Sign-off: `signoff run` on r13 at commit f4483b6 (sign-off run 8) ended
+  SIGNOFF PASS, 31 checks passed (slack, clocks, electrical, drc, lvs,
+  routing, ir, power, equiv, gatesim, crossings and goals among them), with
+  `signoff/pending` empty.
+- The layout on the locked outline (r13): 245.38 x 175.23 um, 42,997 um2
+  against at most 43,460 um2, 54.8% utilization; detailed routing with no
+  violation in nine iterations (1 h 49 min at ten threads, peak 40.2 GB).
+- Clock slew: at most 52.5 ps at TT on every register clock pin (r12: 199 ps
+  on 62 pins). The tree stage now moves each leaf buffer that the tree
+  builder put over a macro back onto its registers before every
+  legalization (106 on r13's placement), and every clock gate that carries a
+  subtree takes ICGx3.
+- Slew and capacitance: no pin over a limit at any corner (r12: 437 pins over
+  0.32 ns at SS). Repair on the global routes aims 30% inside the slew limit,
+  in the global routing stage and again ahead of detailed routing.
 - Setup and hold in func, shift and capture at SS, TT and FF on sign-off's
-  extraction, after the threshold-voltage ECO stage (`make eco-vt`: 119 cells
-  to SLVT, no wire changed) took func setup at SS from -12.2 to +1.6 ps on
-  its own extraction. Sign-off run 5 met every setup and hold check, the
-  thinnest being +1.6 ps (func setup, SS) and +1.8 ps (hold, FF, every mode).
-- Hold padding by class: 7,839 hold buffers after the test-mode stages
-  (5,158 on shift links, 160 on macro inputs, 2,521 functional), against
-  8,186 on r11 and 8,012 after r10's tree stage alone; capture mode added 894
-  from a worst of -18.1 ps once the `pclk` tree was balanced again on the
-  global routes (r11: 1,303 from -46.1 ps).
-- Hand-off views (`make views`), checked by `scripts/check_views.py`, and IR
-  maps of both modes with their pictures (`doc/images/ir_func.png`,
-  `doc/images/ir_shift.png`), on r12's closing layout: func 0.93% and 0.97%,
-  shift 0.74% and 0.86% at 1.25 times the power, against 3%. The integration
-  notes (`doc/integration.rst`) give r12's outline, pins, keep-out, insertion
-  delay, chains, lockup latches and IR figures.
+  extraction. The threshold-voltage ECO stage (`make eco-vt`) took func setup
+  at SS from -18.4 to +3.7 ps on its own extraction (96 cells to SLVT) and,
+  with its hold round, hold from -0.6 to +4.8 ps (two flops and one SRAM
+  clock buffer one flavour slower), with no wire changed.
+- Hold padding: 6,421 hold buffers after the test-mode stages (4,632 on
+  shift links, 167 on macro inputs, 1,622 functional), against 7,839 on r12.
+- `make signoff` from a clean checkout in one go: commit 86f834e, 4 h 38 min
+  (layout through GDS 3 h 20 min), 7 of 9 steps passed; it failed the
+  project's clock report (register skew) and the sign-off command (two hold
+  endpoints, and the rows for electrical and clocks still pending although
+  both passed). The stages of a clean checkout repeat exactly at ten
+  threads: its placement, stitched chains and tree database were identical
+  to the cached build's.
+- The incremental ECO stage (`make eco`): its router explosion (1.5 million
+  violations 30% into the first iteration) came from extracting in the
+  session that routes, which drops the router's patch shapes; with the
+  extraction in a session of its own the same change stood at 8,472
+  violations at 30% (a full route: 8,783). The run was stopped at 80% of its
+  first iteration to free the machine, so the stage has still not written a
+  routed database.
+- Hand-off views (`make views`) and IR maps of both modes with their
+  pictures; integration notes in `doc/integration.rst`.
 - CI within 20 minutes on an idle machine: a clean clone of commit c8976a1
-  passed 10 of 10 in 855 s at the default eight cores (2a9a6d5: 1,148 s); a
-  clean clone of commit 8a636c4 passed 10 of 10 in 1,238 s with
-  `CI_CORES=4` beside a ten-thread detailed route.
+  passed 10 of 10 in 855 s at the default eight cores.
 
 Open:
 
-- Clock slew and skew inside groups. 112 leaf buffers of the tree stand more
-  than 15 um from the centre of their registers, on the far side of a box
-  macro or in the heap RAM channel, where the legalizer put them after the
-  tree builder had placed them on a macro; the worst see 199 ps of clock
-  slew at TT against 60 ps (62 register clock pins), and register skew at SS
-  reaches 72.4 ps in group 2 and 120.5 ps in group 3 against the project's
-  50 ps (`make clock-report`). The incremental ECO stage that moves those
-  leaves onto their registers was stopped at 1.45 million router violations
-  (see the record); the fix belongs in the tree stage.
-- Slew: 437 pins over the 0.32 ns limit at SS, the worst on nets that cross
-  the four heaps from the candidate router (`rec_b[88]`: one BUFx2 driving
-  16 gates, 0.578 ns). The ECO stage's slew repair on extracted wires took its
-  own count from 519 to 72 pins, but its changes could not be routed.
-- `make signoff` from a clean checkout in one go, and the release. The
-  hand-off views and IR maps of r12 were written by `make views` on the
-  closing layout, stage by stage rather than from a clean checkout.
+- Register skew inside clock groups 2 and 3: 85.8 and 112.5 ps at SS against
+  the project's 50 ps (`make clock-report` fails; groups 0 and 1 are at 44.4
+  and 41.5 ps, and the group means within 16.0 ps). The late registers sit
+  behind clock gates whose clock input is slow: heap 0's record gate sees
+  256 ps of slew at SS on its CLK pin and the suppressor's candidate and
+  second box gates 135 and 125 ps, because the buffers that drive the gates
+  are not leaf buffers (their loads drive clock nets) and so are not moved
+  back from the macro edges. The fix belongs in the tree stage: move the
+  drivers of clock gates too, and the gates to the centre of their subtrees.
+- The release: `signoff run --release` on r13 (see below), and a `make
+  signoff` in one go from a clean checkout of the commit that carries the
+  hold round.
 
 Known weaknesses:
 
 - The func and capture checks time the shift links (Q to SI), because the
   scan flop's check arc on SI has no condition that case analysis removes.
-  Hold repair pads them in every mode: 5,158 of r12's 7,839 hold buffers end
-  on an SI pin.
-- Hold slack is thin: +1.8 ps at FF in every mode on r12.
-- The incremental ECO stage (`ECO=1`) has not yet finished on a routed
-  database: with changes spread by a legalization of every cell, its router
-  stood at 1,451,671 violations 30% into its first iteration. The
-  threshold-voltage stage serves only where a Vt swap is enough.
-- The router's memory: r12's detailed route peaked at 41.4 GB of the
-  machine's 48 GB at ten threads (r11: 39.8 GB, r10: 40.7 GB). Capping
-  glibc's malloc arenas did not lower it, and no cause inside the router has
-  been found; a second routing run cannot share the machine.
+  Hold repair pads them in every mode: 4,632 of r13's 6,421 hold buffers end
+  on an SI pin, and the thinnest hold path at FF (+4.8 ps) is such a link.
+- Hold slack is thin: +4.8 ps at FF in every mode on r13, under the 4 to 6 ps
+  by which a block's hold can read worse in flat timing at the top.
+- Slew is close to its limit: 0.317 ns at FF against 0.32 ns, on a scan
+  enable pin in heap 2.
+- The hold round of the threshold-voltage ECO stage slowed heap 0's box RAM
+  clock buffer to RVT, so that RAM is clocked about 13 ps later than the
+  tree stage placed it; its read paths keep over 770 ps of setup slack and
+  its write inputs over 20 ps of hold slack on the stage's own extraction.
+- The incremental ECO stage (`ECO=1`) has not yet written a routed database
+  (see Closed). The threshold-voltage stage serves only where a Vt swap is
+  enough.
+- The router's memory: r13's detailed route peaked at 40.2 GB of the
+  machine's 48 GB at ten threads (r12: 41.4 GB). No cause inside the router
+  has been found; a second routing run cannot share the machine.
+- Global routing overflow: 41 edges on r13 (r12: 9) after the slew repair's
+  985 buffers; detailed routing cleared them.
+- `make clock-report` stops at its first failing report (func at SS), so the
+  shift and capture reports of r13 were not written by `make signoff`.
 - The box row's east end: the box macros' read data crosses the fourth box
-  macro on M6, where global routing overflows first (9 edges on r12).
+  macro on M6, where global routing overflows first.
 - The bench compared box-port beats while `test_mode` was high, which failed
   the gate-level crossing run from random starts; it now checks the box port
   in functional mode only, so nothing checks that port in test mode.
