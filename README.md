@@ -45,8 +45,8 @@ SRAMs rests on their typical-only views and is an estimate.
 | Utilization | 54 to 56% of the area outside macros, halos and keep-out on the final layout | 54.8% (13,813 um2 of cells in 25,220 um2) | `scripts/check_floorplan.py --final` |
 | SLVT share | at most 32% of cells | 5.0% (96 cells swapped to SLVT by the Vt ECO) | `scripts/check_vt.py` |
 | Routing | signals on M2 to M7, M8 and M9 power only | M2 to M7, 764,131 um of wire, no router violation; DRC clean beyond the stock blocks' rule classes (deck on 90 of 450 windows); LVS clean (SRAMs as LEF pins) | sign-off run 8 |
-| Static IR, func | 2.4% at the workload's power | 0.75% VDD (5.26 mV), 0.80% VSS (5.62 mV) at 83.79 mW on the dense-scene workload (estimate: SRAM power as given, 4 and 2 mW) | sign-off run 8 (power, ir) |
-| Static IR, shift | 3% at 1.25 times shift power | see Status: `make views` on r13 | `make ir-shift` |
+| Static IR, func | 2.4% at the workload's power | 0.75% VDD (5.26 mV), 0.80% VSS (5.62 mV) at 83.79 mW on the dense-scene workload (estimate: SRAM power as given, 4 and 2 mW); the project's map at 1.25 times 52.6 mW reads 0.93% and 0.97% | sign-off run 8 (power, ir), `make ir-estimate` |
+| Static IR, shift | 3% at 1.25 times shift power | 0.73% VDD, 0.85% VSS at 1.25 times (39.98 mW at 1x: random scan data in all groups, 0.2 mW a macro), typical Liberty (an estimate, typical-only SRAM views) | `make ir-shift` in `make signoff` on f4483b6 |
 | Electrical | Liberty's and the SDC's slew and capacitance limits, a buffer behind every port | no pin over a limit: worst slew 0.305 ns at SS, 0.317 ns at FF (limit 0.32; r12: 437 pins over, worst 0.578 ns); capacitance met; every port buffered | sign-off run 8 |
 | Scan | 16 chains within 5%, no group over 27% | 16 chains of 635 to 636 flops, 3 lockup latches; chain check passes on the final netlist; the shift and capture simulation passes on the final netlist (0 mismatches; 2,552, 1,591, 1,362 and 1,476 flops clocked in capture by group) | `make check-final`, `make scan-shift-final` |
 | Decoder rate | at least 1,990 anchors per 1,000 cycles | 2,000 | sign-off bench, workload run |
