@@ -84,8 +84,10 @@ and the run ends with a line of passed and failed steps. A clean clone took
 and a clean clone of commit 2a9a6d5 took 19 minutes (1,148 s, 10 of 10) on
 an otherwise idle machine, with placement on three cores the longest step
 (735 s); a clean clone of commit 8a636c4 took 1,238 s (10 of 10) with
-`CI_CORES=4` beside a ten-thread detailed route, 38 s over the aim.
-`CI_CORES` sets the number of cores. The
+`CI_CORES=4` beside a ten-thread detailed route, 38 s over the aim; a
+clean clone of commit 0befefe took 1,122 s (10 of 10) at the default eight
+cores beside a `signoff run --release` and `make views`. `CI_CORES` sets the
+number of cores. The
 stages can also be run one by one:
 
 | Command | Result |
@@ -187,8 +189,9 @@ Closed:
   routed database.
 - Hand-off views (`make views`) and IR maps of both modes with their
   pictures; integration notes in `doc/integration.rst`.
-- CI within 20 minutes on an idle machine: a clean clone of commit c8976a1
-  passed 10 of 10 in 855 s at the default eight cores.
+- CI within 20 minutes: a clean clone of commit c8976a1 passed 10 of 10 in
+  855 s at the default eight cores on an idle machine, and a clean clone of
+  commit 0befefe 10 of 10 in 1,122 s beside a sign-off run and `make views`.
 
 Open:
 
