@@ -203,3 +203,21 @@ memory. The stage has not yet written a routed database.
 Rows in ``runs/runs.csv``: the route row holds the ECO stage's own
 extraction before its swaps; the eco_vt rows hold sign-off's figures (runs 7
 and 8).
+
+Release run
+-----------
+
+``make signoff`` on f4483b6 ended after 94.6 minutes with 8 of 9 steps
+passed (``make clock-report`` failed, as above; the views and both IR maps
+were written and checked). ``signoff run --release -j 8`` then ran on the
+same layout (sign-off run 9, 44 minutes)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        63 of 63 items passed, 1340 s
+   PASS  clocks       27 of 27 items passed, 2457 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mariestad_nms: 31 passed; not applicable: frozen, antenna, levels
+
+Not done: a ``make signoff`` in one go from a clean checkout of f4483b6
+itself; its stages up to detailed routing are those of the one-go run of
+86f834e, whose inputs have the same content.

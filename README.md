@@ -17,8 +17,10 @@ unit, the SRAM macros by name, the keep-out for the thermal sensor and
 process monitor, the soft placement blockage over the heap RAM channel, and
 the pin groups on their edges.
 
-**`signoff run` ends SIGNOFF PASS** on run r13 (sign-off run 8: 31 checks
-passed; frozen, antenna and levels not applicable): setup and hold are met in
+**Release 1.0: `signoff run --release` ends SIGNOFF PASS** on run r13, the
+layout that commit f4483b6 builds (sign-off run 9, with the release bars:
+31 checks passed; frozen, antenna and levels not applicable; sign-off run 8
+without them gave the same): setup and hold are met in
 func, shift and capture at SS, TT and FF, with no slew, capacitance or clock
 slew miss and every goal met. The project's own register-skew target is
 **not** met: skew inside clock groups 2 and 3 reaches 85.8 and 112.5 ps at SS
@@ -154,7 +156,8 @@ Closed:
 - Sign-off: `signoff run` on r13 at commit f4483b6 (sign-off run 8) ended
   SIGNOFF PASS, 31 checks passed (slack, clocks, electrical, drc, lvs,
   routing, ir, power, equiv, gatesim, crossings and goals among them), with
-  `signoff/pending` empty.
+  `signoff/pending` empty; `signoff run --release` (sign-off run 9, 44
+  minutes at eight cores) ended SIGNOFF PASS with the release bars.
 - The layout on the locked outline (r13): 245.38 x 175.23 um, 42,997 um2
   against at most 43,460 um2, 54.8% utilization; detailed routing with no
   violation in nine iterations (1 h 49 min at ten threads, peak 40.2 GB).
@@ -204,9 +207,12 @@ Open:
   are not leaf buffers (their loads drive clock nets) and so are not moved
   back from the macro edges. The fix belongs in the tree stage: move the
   drivers of clock gates too, and the gates to the centre of their subtrees.
-- The release: `signoff run --release` on r13 (see below), and a `make
-  signoff` in one go from a clean checkout of the commit that carries the
-  hold round.
+- `make signoff` in one go from a clean checkout of the released commit.
+  The one-go run was made on commit 86f834e, whose layout missed hold on two
+  endpoints; the released layout of f4483b6 reused that run's stages up to
+  detailed routing (their stamps matched) and reran the ECO stage and
+  everything after it (`make signoff`: 8 of 9 steps passed in 94.6 minutes,
+  the clock report failing as above). A one-go run takes about 4 h 40 min.
 
 Known weaknesses:
 
