@@ -94,7 +94,8 @@ Own checks on the final layout of the clean checkout
 Sign-off of the clean checkout
 ------------------------------
 
-``signoff run`` (the step of ``scripts/signoff.sh``) ended::
+``signoff run`` (the step of ``scripts/signoff.sh``, sign-off run 7)
+ended::
 
    FAIL  electrical   19 of 20 items passed, 636 s
            fail pending/*: nothing fails under the pending row mariestad_nms:electrical: remove the row
