@@ -222,3 +222,9 @@ same layout (sign-off run 9, 44 minutes)::
 Not done: a ``make signoff`` in one go from a clean checkout of f4483b6
 itself; its stages up to detailed routing are those of the one-go run of
 86f834e, whose inputs have the same content.
+
+``make -k -j 3 clock-report`` on the released layout then wrote all six
+reports (``make signoff`` stops at the first failing one): at SS the
+register skew of groups 2 and 3 is 85.8 and 112.5 ps in every mode, and in
+capture group 0 also reaches 50.0 ps, just over the bound; the group means
+lie within 16.0 ps in func, 14.5 ps in shift and 16.5 ps in capture at SS.

@@ -236,8 +236,11 @@ Known weaknesses:
   has been found; a second routing run cannot share the machine.
 - Global routing overflow: 41 edges on r13 (r12: 9) after the slew repair's
   985 buffers; detailed routing cleared them.
-- `make clock-report` stops at its first failing report (func at SS), so the
-  shift and capture reports of r13 were not written by `make signoff`.
+- `make clock-report` stops at its first failing report (func at SS), so
+  `make signoff` wrote no shift or capture report for r13; `make -k
+  clock-report` afterwards gave the same skew in shift, and in capture at SS
+  also 50.0 ps in group 0, just over the bound, with the group means within
+  16.5 ps.
 - The box row's east end: the box macros' read data crosses the fourth box
   macro on M6, where global routing overflows first.
 - The bench compared box-port beats while `test_mode` was high, which failed
