@@ -228,3 +228,8 @@ reports (``make signoff`` stops at the first failing one): at SS the
 register skew of groups 2 and 3 is 85.8 and 112.5 ps in every mode, and in
 capture group 0 also reaches 50.0 ps, just over the bound; the group means
 lie within 16.0 ps in func, 14.5 ps in shift and 16.5 ps in capture at SS.
+
+Sign-off run 10 (``--record``, 38 minutes) on the same layout ended SIGNOFF
+PASS (30 passed; record not applicable in a recording run) and wrote r13's
+figures to ``runs/signoff.csv`` (setup 3.9 ps, hold 4.8 ps, 83.79 mW,
+764,131 um of wire, 13,612 um2 of cells).

@@ -141,7 +141,7 @@ seen to fail on a bad input:
 
 Records: `runs/r13_leaves_and_release_run.rst` for r13 (and the runs before
 it in `runs/`), the stage figures in `runs/runs.csv`, and sign-off's own
-figures in `runs/signoff.csv`.
+figures in `runs/signoff.csv` (written by sign-off run 10 on r13).
 
 Closed:
 
