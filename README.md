@@ -27,7 +27,8 @@ slew miss and every goal met. The project's own register-skew target is
 against 50 ps (`make clock-report`; see Status). Run r13 is the locked
 outline (245.38 x 175.23 um) built by `make signoff` from a clean checkout of
 commit 86f834e in one go (4 h 38 min, ending SIGNOFF FAIL on two hold
-endpoints missed by 0.06 and 0.61 ps, sign-off run 7); the threshold-voltage
+endpoints missed by 0.06 and 0.61 ps and on the rows for electrical and
+clocks still in `signoff/pending` although both passed, sign-off run 7); the threshold-voltage
 ECO stage's hold round of commit f4483b6 then closed those two endpoints on
 the same routed database, and `make signoff` on that commit, with every stage
 up to detailed routing unchanged, gave sign-off run 8. The table gives each
