@@ -89,8 +89,9 @@ an otherwise idle machine, with placement on three cores the longest step
 (735 s); a clean clone of commit 8a636c4 took 1,238 s (10 of 10) with
 `CI_CORES=4` beside a ten-thread detailed route, 38 s over the aim; a
 clean clone of commit 0befefe took 1,122 s (10 of 10) at the default eight
-cores beside a `signoff run --release` and `make views`. `CI_CORES` sets the
-number of cores. The
+cores beside a `signoff run --release` and `make views`, and a clean clone
+of commit 4e0e420 took 868 s (10 of 10) on an otherwise idle machine.
+`CI_CORES` sets the number of cores. The
 stages can also be run one by one:
 
 | Command | Result |
@@ -195,7 +196,9 @@ Closed:
   pictures; integration notes in `doc/integration.rst`.
 - CI within 20 minutes: a clean clone of commit c8976a1 passed 10 of 10 in
   855 s at the default eight cores on an idle machine, and a clean clone of
-  commit 0befefe 10 of 10 in 1,122 s beside a sign-off run and `make views`.
+  commit 0befefe 10 of 10 in 1,122 s beside a sign-off run and `make views`;
+  a clean clone of commit 4e0e420 (every file that CI runs as on main's last
+  commit) 10 of 10 in 868 s on an idle machine.
 
 Open:
 
