@@ -320,6 +320,108 @@ proc sinks_below {net} {
   return $sinks
 }
 
+# Put a chain of count delay buffers of master ahead of a leaf buffer
+proc delay_leaf {leaf count master} {
+  set block [ord::get_db_block]
+  set input [$leaf findITerm A]
+  set feed [$input getNet]
+  lassign [$leaf getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name "[$leaf getName]_delay_$index"
+    while {[$block findInst $name] ne "NULL"} {
+      append name _
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  $input disconnect
+  $input connect $feed
+}
+
+# A leaf buffer that delay buffers may go ahead of
+# Tree buffers only, not the SRAM clock buffers, and not a buffer that also
+# drives other tree buffers or gates, since a delay ahead of it would move
+# its whole subtree.
+proc balanceable_leaf {leaf} {
+  if {![is_tree_buffer $leaf] || [string match clkbuf_macro_* [$leaf getName]]} {
+    return 0
+  }
+  foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$pin isInputSignal]} continue
+    set load [$pin getInst]
+    if {[is_tree_buffer $load] || [string match ICG* [[$load getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Raise the early leaves of a group towards its latest registers
+# balance_leaves brings each leaf to its group's mean, but where the global
+# routes detour a branch, its registers stay late: on r13 the leaves of the
+# heap 3 record and queue gates west of the heap 3 box macro were fed from
+# buffers east of it, and their nets went round the north end of the box row
+# (y 87 to 90 um) instead of over the macro on M6, whose tracks there are
+# full of the box read data. Those registers arrived 66 to 72 ps after group
+# 2's mean, and the group's register skew read 85.8 ps at SS against 50.
+# No buffer can take such a detour out, so, where a group's registers spread
+# over more than bound ps, every leaf whose earliest register arrives more
+# than bound ps before the group's latest one gets delay buffers (about step
+# ps each) until it is within bound of it. The group means are balanced
+# afterwards, behind the muxes. Returns the number of leaves delayed.
+proc raise_early_leaves {groups bound step delay_master} {
+  set latency [clk_latencies]
+  set changed 0
+  dict for {group root} $groups {
+    set sinks [sinks_below $root]
+    set by_leaf [dict create]
+    set values {}
+    foreach sink $sinks {
+      if {![dict exists $latency $sink]} continue
+      set value [dict get $latency $sink]
+      lappend values $value
+      set driver [[$sink getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict lappend by_leaf [$driver getInst] $value
+      }
+    }
+    if {[llength $values] == 0} {
+      error "clock_balance: group $group has no timed sinks"
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {$high - $low <= $bound} {
+      puts [format "clock_balance: group %s registers spread over %.1f ps, within %.1f" $group [expr {$high - $low}] $bound]
+      continue
+    }
+    set floor [expr {$high - $bound}]
+    set raised 0
+    set left 0
+    dict for {leaf leaf_values} $by_leaf {
+      set earliest [tcl::mathfunc::min {*}$leaf_values]
+      set need [expr {$floor - $earliest}]
+      if {$need <= 0} continue
+      set count [expr {int(ceil($need / $step))}]
+      if {![balanceable_leaf $leaf] || [tcl::mathfunc::max {*}$leaf_values] + $count * $step > $high + $step} {
+        incr left
+        continue
+      }
+      delay_leaf $leaf $count $delay_master
+      incr raised
+    }
+    puts [format "clock_balance: group %s registers spread over %.1f ps (latest %.1f): %d leaves delayed towards %.1f ps, %d early leaves that cannot take a delay" \
+      $group [expr {$high - $low}] $high $raised $floor $left]
+    incr changed $raised
+  }
+  return $changed
+}
+
 # Balance each leaf against its group's mean
 # groups is a dict of group name to the net at the top of its tree. A leaf
 # whose registers arrive more than tolerance ps before the group's mean gets
@@ -357,20 +459,7 @@ proc balance_leaves {groups tolerance step delay_master {move_late 0}} {
     }
     if {![info exists leaf_sinks_$group]} continue
     dict for {leaf pins} [set leaf_sinks_$group] {
-      if {![is_tree_buffer $leaf] || [string match clkbuf_macro_* [$leaf getName]]} continue
-
-      # Leave alone a buffer that also drives other tree buffers or gates,
-      # since a delay ahead of it would move its whole subtree
-      set mixed 0
-      foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
-        if {![$pin isInputSignal]} continue
-        set load [$pin getInst]
-        if {[is_tree_buffer $load] || [string match ICG* [[$load getMaster] getName]]} {
-          set mixed 1
-          break
-        }
-      }
-      if {$mixed} continue
+      if {![balanceable_leaf $leaf]} continue
       set values {}
       foreach pin $pins {
         if {[dict exists $latency $pin]} {
@@ -380,26 +469,7 @@ proc balance_leaves {groups tolerance step delay_master {move_late 0}} {
       if {[llength $values] == 0} continue
       set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
       if {$offset < -$tolerance} {
-        set count [expr {max(1, int(round(-$offset / $step)))}]
-        set input [$leaf findITerm A]
-        set feed [$input getNet]
-        lassign [$leaf getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-          set name "[$leaf getName]_delay_$index"
-          while {[$block findInst $name] ne "NULL"} {
-            append name _
-          }
-          set buffer [odb::dbInst_create $block $delay_master $name]
-          set net [odb::dbNet_create $block ${name}_net]
-          $net setSigType CLOCK
-          [$buffer findITerm A] connect $feed
-          [$buffer findITerm Y] connect $net
-          $buffer setLocation $x $y
-          $buffer setPlacementStatus PLACED
-          set feed $net
-        }
-        $input disconnect
-        $input connect $feed
+        delay_leaf $leaf [expr {max(1, int(round(-$offset / $step)))}] $delay_master
         incr early
         incr changed
       } elseif {$move_late && $offset > 2 * $tolerance} {

@@ -39,9 +39,17 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off their nets"
 # Build the trees
 # Every group tree and the APB tree start at their clock mux. LVT buffers
 # and wires estimated on M5 keep the insertion delay near 300 ps.
+# The builder counts clock gates among the macro sinks of a group's tree
+# and clustered them in fours over up to 168 um on r13, where one BUFx8
+# drove the clock pins of four gates up to 160 um apart (the heap 0 record
+# gate 136 um from it, across three box macros), and the gates saw 80 to
+# 256 ps of clock slew at SS, which put the heap 0 record registers 88 ps
+# after group 3's mean. Gate clusters are held to 20 um.
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -macro_clustering_size 4 \
+  -macro_clustering_max_diameter 20 \
   -sink_clustering_enable \
   -balance_levels \
   -repair_clock_nets

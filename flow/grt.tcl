@@ -87,6 +87,18 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
   if {$changed == 0} break
 }
+
+# Raise the early leaves of a group whose detoured branches stay late
+# (raise_early_leaves in flow/clock_balance.tcl gives the reason). 36 ps
+# leaves 14 ps of the 50 ps bound on register skew for detailed routing.
+for {set round 0} {$round < 2} {incr round} {
+  global_route -start_incremental
+  set changed [raise_early_leaves $group_roots 36.0 18.0 $leaf_delay]
+  legalize_near_leaves grt
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  if {$changed == 0} break
+}
 for {set round 0} {$round < 2} {incr round} {
   set means [group_means $group_roots]
   set slowest [tcl::mathfunc::max {*}[dict values $means]]
