@@ -144,8 +144,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 
 # Repair setup, then hold
-# Buffers stay, so that the hold buffers of the test modes survive.
-repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal
+# Buffers stay, so that the hold buffers of the test modes survive. The
+# repair keeps its last gasp and a 10 ps margin: with 5 ps and the last gasp
+# skipped, the r14 trees left one endpoint at -11.1 ps on the global routes
+# (a kept-list RAM read into the suppressor's s2_over), and r13's detailed
+# routes lost up to 22 ps against its global routes.
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
 legalize_near_leaves grt
