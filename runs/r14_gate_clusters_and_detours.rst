@@ -1,0 +1,105 @@
+r14: clock gates on near buffers, early leaves raised past detours
+=================================================================
+
+Run r14 answers the one check that r13 left failing, the project's register
+skew inside a clock group (``make clock-report``, at most 50 ps at SS): on
+r13's final database groups 2 and 3 read 85.8 and 112.5 ps. It is also the
+release run: ``make signoff`` in one go from a clean clone of commit
+02e8672 with an empty build folder (``scripts/signoff.sh``: ``THREADS=10``,
+``PLACE_REPAIR_TIMING=1``), started at 23:28.
+
+Diagnosis on r13
+----------------
+
+Each register clock pin of the four groups was timed at SS on r13's final
+database with the extracted wires (``mariestad_nms_slow.spef``) and grouped
+by the clock gate above it and by its leaf buffer. Two causes account for
+every register more than 25 ps from its group's mean:
+
+- Group 3: the 128 heap 0 record registers arrived 443 to 483 ps against a
+  group mean of 396 ps, and the suppressor's candidate registers 412 to
+  432 ps. Their gates, and the gates of the suppressor's ``box[1]`` and heap
+  1's record, hung with other gates on one leaf buffer of the group tree:
+  ``clkbuf_leaf_2_clk_group[3]`` (BUFx8 at 156.5, 61.6 um) drove four gate
+  clock pins up to 160 um apart, the heap 0 record gate at 56.3, 25.9 um
+  across three box macros. Its clock pin saw 255.7 ps of slew and the gate
+  took 147.7 ps. The tree builder counts clock gates among the macro sinks
+  of a group's tree, and clustered them in fours over up to 168 um
+  (``CTS-0029 Macro sinks will be clustered in groups of up to 4 and with
+  maximum cluster diameter of 168.0 um``).
+- Group 2: the heap 3 record and queue leaves in the channel west of the
+  heap 3 box macro (x 130 to 132 um) arrived 425 to 462 ps against a mean
+  of 390 ps. They were fed from tree buffers east of that macro (x 156.5
+  um), and their nets went round the north end of the box row: the routed
+  ``clknet_3_4_0`` of the heap 3 record tree, 32 um between its pins, held
+  161 um of wire, with its horizontal runs at y 87 to 90 um, just above the
+  box macros (top edge 86.2 um), and 177 ps of slew at its loads. M6, the
+  only horizontal layer over the macros, is where the box read data cross
+  the row: every overflowed edge of r13's global routes lay on it over the
+  heap 3 box, at a capacity of one or two tracks a cell edge. Nets of the
+  same tree that did cross on M6 arrived in time (40 ps of slew).
+
+Changes against r13 (commits 4452250 and 02e8672; RTL and every stage up
+to the stitched placement unchanged):
+
+- the tree stage passes ``-macro_clustering_max_diameter 20`` to the tree
+  builder, so that clock gates share a leaf buffer only within 20 um;
+- the global routing stage, after balancing each leaf against its group's
+  mean, delays every leaf whose earliest register arrives more than 36 ps
+  before the group's latest one, in up to two rounds on the global routes
+  (``raise_early_leaves`` in ``flow/clock_balance.tcl``). No buffer takes a
+  detour out, so the rest of the group is brought towards the detoured
+  registers; the group means are balanced behind the muxes afterwards, as
+  before;
+- the global routing stage's setup repair keeps its last gasp, at a 10 ps
+  margin: on the first global routes of these trees (commit 4452250, 5 ps,
+  last gasp skipped) it fixed 426 of 427 endpoints and left one at
+  -11.1 ps, a kept-list RAM read into ``u_suppressor/s2_over[1]`` whose
+  cells were already SLVT.
+
+Stage figures
+-------------
+
+The clean checkout's placement and stitched chains were identical to r13's
+(same SHA-256 of ``place.def`` and ``scan_stitch.def``), and its tree and
+global-routing databases identical to those of the same commits run in a
+cached build folder beforehand (``cts.def``, ``grt.def``): the stages repeat
+exactly at ten threads.
+
+Tree stage: the builder now clusters the gates within 20 um (``CTS-0029
+... maximum cluster diameter of 20.0 um``). Register skew on placement
+parasitics after the stage's balancing: 40.1, 46.3, 35.0 and 30.3 ps in
+groups 0 to 3. Setup +8.6 ps, hold +9.3 ps (r13: +9.2 and +12.7 ps); 5,335
+hold buffers (4,073 on shift links, 186 on macro inputs, 1,076 functional;
+r13: 5,197).
+
+Global routing: balancing each leaf against its group's mean left the
+registers of groups 1 to 3 spread over 67.8, 72.5 and 51.3 ps on the global
+routes. The first round of ``raise_early_leaves`` delayed 9, 295, 278 and
+119 leaves (1,076 BUFx4f), the second 0, 33, 43 and 333 (481 BUFx4f; in
+group 3 the latest register had moved from 435.9 to 457.0 ps with the
+first round's incremental routes). After the group means were balanced
+behind the muxes the stage's own balance report read, on the global routes::
+
+   clock_balance: group g0 mean 414.9 ps, min 405.6, max 447.1, skew 41.5 ps over 2605 sinks
+   clock_balance: group g1 mean 423.5 ps, min 414.9, max 453.5, skew 38.5 ps over 2677 sinks
+   clock_balance: group g2 mean 421.2 ps, min 411.1, max 456.3, skew 45.2 ps over 2143 sinks
+   clock_balance: group g3 mean 426.8 ps, min 406.2, max 439.7, skew 33.6 ps over 2500 sinks
+
+against 45.0, 45.3, 76.5 and 89.4 ps at the same point of r13. The repair
+found 791 slew misses (959 buffers on 520 nets). Setup: with commit 4452250
+(5 ps margin, last gasp skipped) -11.1 ps on one endpoint; with 02e8672 (10
+ps margin, last gasp) the repair took 516 endpoints to +2.7 ps. Hold -7.5 ps
+before the test-mode stages. Overflow 6 edges (r13: 41), 4 of them on M6::
+
+   Total          5034042       1301749           25.86%             1 /  1 /  6
+
+Test-mode hold: shift hold +15.0 ps (200 hold buffers); capture's repair
+found 46 slew misses (66 buffers) and added 828 hold buffers, capture hold
++13.6 ps. 6,647 hold buffers in all (4,997 on shift links, 202 on macro
+inputs, 1,448 functional; r13: 6,421).
+
+Detailed routing: iterations 0 to 2 left 38,486, 7,980 and 6,774
+violations in 31, 34 and 28 minutes (r13: 38,139, 7,940 and 6,361 in 22,
+28 and 20 minutes on an otherwise idle machine; a CI run shared the first
+minutes of iteration 0 here), peak 41.9 GB by then (r13: 40.2 GB).

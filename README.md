@@ -200,6 +200,13 @@ Closed:
   a clean clone of commit 4e0e420 (every file that CI runs as on main's last
   commit) 10 of 10 in 868 s on an idle machine.
 
+Run r14 (`runs/r14_gate_clusters_and_detours.rst`) is `make signoff` in one
+go from a clean clone of commit 02e8672, which changes the tree and global
+routing stages for the register skew below. On its global routes the
+register skew inside groups 0 to 3 read 41.5, 38.5, 45.2 and 33.6 ps (r13:
+45.0, 45.3, 76.5 and 89.4 ps at the same point), with setup +2.7 ps and 6
+overflowed edges. Every figure elsewhere in this README is r13's.
+
 Open:
 
 - Register skew inside clock groups 2 and 3: 85.8 and 112.5 ps at SS against
