@@ -99,7 +99,35 @@ found 46 slew misses (66 buffers) and added 828 hold buffers, capture hold
 +13.6 ps. 6,647 hold buffers in all (4,997 on shift links, 202 on macro
 inputs, 1,448 functional; r13: 6,421).
 
-Detailed routing: iterations 0 to 2 left 38,486, 7,980 and 6,774
-violations in 31, 34 and 28 minutes (r13: 38,139, 7,940 and 6,361 in 22,
-28 and 20 minutes on an otherwise idle machine; a CI run shared the first
-minutes of iteration 0 here), peak 41.9 GB by then (r13: 40.2 GB).
+Detailed routing converged with no violation in its twelfth iteration
+(counts 38,486, 7,980, 6,774, 365, 145, 113, 93, 44, 44, 1, 1, 0), in
+3 h 4 min at ten threads, peak 41.9 GB (r13: nine iterations, 1 h 49 min,
+40.2 GB), 768,321 um of wire. The first three iterations took 31, 34 and 28
+minutes (r13: 22, 28 and 20; a CI run shared the first minutes of
+iteration 0 here), and iterations 7 and 8 of the guides tiles each held at
+44 violations for about 20 minutes::
+
+   [INFO DRT-0267] cpu time = 22:04:37, elapsed time = 03:03:59, memory = 38522.83 (MB), peak = 41946.50 (MB)
+
+Threshold-voltage ECO: setup -21.9 ps on its own extraction before,
++5.1 ps after 199 cells to SLVT; hold +5.6 ps, nothing slowed::
+
+   eco_vt: func after: 199 cells swapped to SLVT, 0 slowed for hold, setup WNS 5.1 ps, hold WNS 5.6 ps, SLVT 5196 of 108080 cells
+
+``make gds`` ended 18,296 s (5 h 5 min) after the start (r13: 12,024 s), the
+difference being detailed routing. Final layout: 55.7% utilization (14,036
+um2 of cells in 25,220 um2; r13 54.8%), SLVT 4.8% of 108,080 cells.
+
+Clock report on the final database (``make clock-report``, six sessions,
+extracted wires at SS): PASS in every mode. Register skew inside groups 0
+to 3 at SS::
+
+   func     44.0  41.8  44.3  44.3 ps   group means 385.3 to 407.5 ps, spread 22.2 ps
+   shift    49.5  43.5  46.0  44.3 ps   spread 24.3 ps (not judged)
+   capture  49.6  41.8  44.3  44.3 ps   spread 25.8 ps
+
+against r13's 44.4, 41.5, 85.8 and 112.5 ps in func. Group 0 in shift and
+capture is within 0.5 ps of the bound, and the capture means within 4.2 ps
+of theirs: the project's check passes with little to spare. The SRAM clock
+pins stay ahead of their groups on purpose (kept list 1 at 262.6 ps in
+group 3, whose mean is 394.8 ps).

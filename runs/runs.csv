@@ -32,3 +32,5 @@ r13,f4483b6,eco_vt,3.9,,4.8,,0,13612
 r14,4452250,cts,8.6,0.0,9.3,,,
 r14,4452250,grt,-11.1,-11.1,-7.9,6,,
 r14,02e8672,grt,2.7,0.0,-7.5,6,,
+r14,02e8672,route,-21.9,,5.6,,0,
+r14,02e8672,eco_vt,5.1,,5.6,,0,

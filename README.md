@@ -202,22 +202,22 @@ Closed:
 
 Run r14 (`runs/r14_gate_clusters_and_detours.rst`) is `make signoff` in one
 go from a clean clone of commit 02e8672, which changes the tree and global
-routing stages for the register skew below. On its global routes the
-register skew inside groups 0 to 3 read 41.5, 38.5, 45.2 and 33.6 ps (r13:
-45.0, 45.3, 76.5 and 89.4 ps at the same point), with setup +2.7 ps and 6
-overflowed edges. Every figure elsewhere in this README is r13's.
+routing stages for the register skew: clock gates share a leaf buffer only
+within 20 um, and the global routing stage delays the early leaves of a
+group towards registers that detoured routes leave late. Its final layout
+(routed with no violation, 55.7% utilization, SLVT 4.8%, func setup +5.1 ps
+and hold +5.6 ps on the Vt ECO stage's own extraction) passes the project's
+clock report in every mode: register skew inside groups 0 to 3 at SS is 44.0,
+41.8, 44.3 and 44.3 ps in func (r13: 44.4, 41.5, 85.8 and 112.5), at most
+49.6 ps in capture, with the group means within 22.2 ps (capture 25.8 ps).
+Sign-off on r14 had not ended when this was written; every other figure in
+this README is r13's.
 
 Open:
 
-- Register skew inside clock groups 2 and 3: 85.8 and 112.5 ps at SS against
-  the project's 50 ps (`make clock-report` fails; groups 0 and 1 are at 44.4
-  and 41.5 ps, and the group means within 16.0 ps). The late registers sit
-  behind clock gates whose clock input is slow: heap 0's record gate sees
-  256 ps of slew at SS on its CLK pin and the suppressor's candidate and
-  second box gates 135 and 125 ps, because the buffers that drive the gates
-  are not leaf buffers (their loads drive clock nets) and so are not moved
-  back from the macro edges. The fix belongs in the tree stage: move the
-  drivers of clock gates too, and the gates to the centre of their subtrees.
+- Register skew on the released layout: r13 (Release 1.0) has 85.8 and
+  112.5 ps inside groups 2 and 3 at SS against the project's 50 ps. r14's
+  layout meets it (above), but is not yet signed off.
 - `make signoff` in one go from a clean checkout of the released commit.
   The one-go run was made on commit 86f834e, whose layout missed hold on two
   endpoints; the released layout of f4483b6 reused that run's stages up to
