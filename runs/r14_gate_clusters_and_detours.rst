@@ -131,3 +131,30 @@ capture is within 0.5 ps of the bound, and the capture means within 4.2 ps
 of theirs: the project's check passes with little to spare. The SRAM clock
 pins stay ahead of their groups on purpose (kept list 1 at 262.6 ps in
 group 3, whose mean is 394.8 ps).
+
+Sign-off
+--------
+
+``signoff run --release`` on r14's final layout (from the project's
+checkout at commit 8b1221c, whose flow files are those of 02e8672, with its
+own ``--out``; started beside the one-go run's own sign-off step) fails
+electrical: slack passed all 63 items (setup, hold, recovery, removal and
+pulse width in func, shift and capture at SS, TT and FF), as did lock,
+placement, size, design, structure, grid, equiv, lvs, crossings,
+parasitics, corners, bench and coverage by the time of writing. The miss::
+
+   fail slew/func/SS: 19 pins over; worst u_anchor_decoder/g_lane[1].u_lane/delta_s2[47]$_DFFE_PP_/SE 0.3309 ns (at most 0.32)
+   fail slew/func/FF: 45 pins over; worst u_anchor_decoder/g_lane[1].u_lane/delta_s2[47]$_DFFE_PP_/SE 0.3479 ns (at most 0.32)
+
+The same pins fail in shift and capture. They are scan enable pins of one
+net, ``net1493``: 95 flop SE pins of the anchor decoder's lane 1 over
+11 x 15 um, driven by one BUFx24 (``wire1493``) that the repair put there.
+The repair with the test controls as ordinary nets aims 30% inside the slew
+limit on the global routes, which it met; the extracted wires of 95 pins
+read 3% over at SS. r13's worst slew was already 0.317 ns at FF on a scan
+enable pin of heap 2. The fix belongs where the test-control trees are
+built: a fanout bound on the scan enable and test mode trees, so that no
+buffer drives more pins than the estimate can be trusted for. It has not
+been made: this run ended the session.
+
+r14 is therefore not signed off, and Release 1.0 stays on r13.

@@ -210,14 +210,19 @@ and hold +5.6 ps on the Vt ECO stage's own extraction) passes the project's
 clock report in every mode: register skew inside groups 0 to 3 at SS is 44.0,
 41.8, 44.3 and 44.3 ps in func (r13: 44.4, 41.5, 85.8 and 112.5), at most
 49.6 ps in capture, with the group means within 22.2 ps (capture 25.8 ps).
-Sign-off on r14 had not ended when this was written; every other figure in
+It is not signed off: `signoff run --release` on it fails electrical, with
+19 scan enable pins of one net over the 0.32 ns slew limit at SS (0.331 ns;
+45 pins, 0.348 ns, at FF), 95 flop SE pins in the anchor decoder driven by
+one buffer; slack passes in every mode and corner. Every other figure in
 this README is r13's.
 
 Open:
 
 - Register skew on the released layout: r13 (Release 1.0) has 85.8 and
   112.5 ps inside groups 2 and 3 at SS against the project's 50 ps. r14's
-  layout meets it (above), but is not yet signed off.
+  layout meets it (above), but fails sign-off's slew limit on one scan
+  enable net; the next step is a fanout bound on the scan enable and test
+  mode trees where they are built, and a new run from the tree stage.
 - `make signoff` in one go from a clean checkout of the released commit.
   The one-go run was made on commit 86f834e, whose layout missed hold on two
   endpoints; the released layout of f4483b6 reused that run's stages up to
