@@ -197,8 +197,9 @@ Closed:
 - CI within 20 minutes: a clean clone of commit c8976a1 passed 10 of 10 in
   855 s at the default eight cores on an idle machine, and a clean clone of
   commit 0befefe 10 of 10 in 1,122 s beside a sign-off run and `make views`;
-  a clean clone of commit 4e0e420 (every file that CI runs as on main's last
-  commit) 10 of 10 in 868 s on an idle machine.
+  a clean clone of commit 4e0e420 10 of 10 in 868 s on an idle machine; a
+  clean clone of commit 02e8672 (every file that CI runs as on main's last
+  commit) 10 of 10 in 2,127 s with five cores beside the r14 layout run.
 
 Run r14 (`runs/r14_gate_clusters_and_detours.rst`) is `make signoff` in one
 go from a clean clone of commit 02e8672, which changes the tree and global
