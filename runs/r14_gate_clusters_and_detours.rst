@@ -141,7 +141,9 @@ own ``--out``; started beside the one-go run's own sign-off step) fails
 electrical: slack passed all 63 items (setup, hold, recovery, removal and
 pulse width in func, shift and capture at SS, TT and FF), as did lock,
 placement, size, design, structure, grid, equiv, lvs, crossings,
-parasitics, corners, bench and coverage by the time of writing. The miss::
+parasitics, corners, bench, coverage, macros, power, gatesim and ir by the
+time of writing (51 minutes in; drc, routing, mutants, goals and record had
+not reported). The miss::
 
    fail slew/func/SS: 19 pins over; worst u_anchor_decoder/g_lane[1].u_lane/delta_s2[47]$_DFFE_PP_/SE 0.3309 ns (at most 0.32)
    fail slew/func/FF: 45 pins over; worst u_anchor_decoder/g_lane[1].u_lane/delta_s2[47]$_DFFE_PP_/SE 0.3479 ns (at most 0.32)
