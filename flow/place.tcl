@@ -77,6 +77,139 @@ if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN)} {
 }
 estimate_parasitics -placement
 
+# Split placed points {x y payload} by position into parts of near equal size
+# Each cut runs across the longer side of the points' bounding box, and the
+# sizes follow the number of parts on each side, so that no part holds more
+# than ceil(points / parts).
+proc split_by_position {points parts} {
+  if {$parts <= 1 || [llength $points] <= 1} {
+    return [list $points]
+  }
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $low_parts / $parts))}]
+  return [concat [split_by_position [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+                 [split_by_position [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+# Put a buffer in front of each group of at most max_loads loads of a net
+# The loads are split by position; each group's buffer stands at the group's
+# centre and is driven from the net. Returns the number of buffers added.
+proc buffer_load_groups {net max_loads master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "place: no master $master_name"
+  }
+  set points {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      error "place: load [[$pin getInst] getName] of [$net getName] has no position"
+    }
+    lappend points [list $x $y $pin]
+  }
+  if {[llength $points] <= $max_loads} {
+    return 0
+  }
+  set parts [expr {int(ceil(double([llength $points]) / $max_loads))}]
+  set index 0
+  foreach group [split_by_position $points $parts] {
+    set sx 0.0
+    set sy 0.0
+    foreach point $group {
+      set sx [expr {$sx + [lindex $point 0]}]
+      set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set group_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach point $group {
+      set pin [lindex $point 2]
+      $pin disconnect
+      $pin connect $group_net
+    }
+    $buffer setLocation [expr {round($sx / [llength $group])}] [expr {round($sy / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  return $index
+}
+
+# Distribute a test control from its port buffer through a bounded tree
+# On r14 repair_design built the scan enable tree as chains of BUFx24 that
+# each drove up to 103 SE pins. After routing, the far pins of one such net
+# (95 SE pins, 115 fF, anchor decoder lane 1) saw 0.331 ns of slew at SS and
+# 0.348 ns at FF against the 0.32 ns limit, although the repair on the global
+# routes had met a 30% margin: the estimate missed the resistance of the
+# dense M1/M2 wiring between so many pins. Here every load of the control
+# gets a buffer of the first level (BUFx4f, at most 32 loads each, as near
+# 30 fF as pins go), those buffers one of the second level (BUFx8, at most
+# 16 each), and repair_design then buffers the net from the port buffer to
+# the second level like any other.
+proc build_test_control_tree {port} {
+  set block [ord::get_db_block]
+  set port_buffer ""
+  foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+    if {[string match port_buf_* [[$pin getInst] getName]]} {
+      set port_buffer [$pin getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "place: $port has no port buffer to build its tree from"
+  }
+  set net [[$port_buffer findITerm Y] getNet]
+  set leaves [buffer_load_groups $net 32 BUFx4f_ASAP7_75t_R tc_${port}_leaf]
+  set mids [buffer_load_groups $net 16 BUFx8_ASAP7_75t_R tc_${port}_mid]
+  puts "place: $port tree: $leaves first-level buffers (at most 32 loads), $mids second-level (at most 16)"
+}
+
+# Report the largest fanout in each test control tree
+# Walks each tree from its port through buffers and inverters and writes one
+# line per tree with its nets, the most loads on one of them and that net.
+proc report_test_control_fanout {path} {
+  set block [ord::get_db_block]
+  set channel [open $path w]
+  puts $channel [format "%-10s %6s %9s  %s" Port Nets "Max loads" "Net with most"]
+  foreach port {scan_en test_mode} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    set nets 0
+    set most 0
+    set most_net ""
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      incr nets
+      set loads 0
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        incr loads
+        set master [[$pin getInst] getMaster]
+        if {[regexp {^(BUF|INV)} [$master getName]]} {
+          set out [[$pin getInst] findITerm Y]
+          if {[$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+      if {$loads > $most} {
+        set most $loads
+        set most_net [$net getName]
+      }
+    }
+    puts $channel [format "%-10s %6d %9d  %s" $port $nets $most $most_net]
+    puts "place: $port tree: $nets nets, at most $most loads ($most_net)"
+  }
+  close $channel
+}
+
 # Repair slew, capacitance and fanout, and buffer the ports
 # buffer_ports leaves out the inputs under case analysis, scan_en and
 # test_mode, and every later repair sees them as constants; on r10 test_mode
@@ -88,8 +221,11 @@ buffer_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
 set port_buffers [buffer_input_ports {scan_en test_mode} BUFx4f_ASAP7_75t_L]
 puts "place: port buffers on [llength $port_buffers] inputs under case analysis: $port_buffers"
+build_test_control_tree scan_en
+build_test_control_tree test_mode
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_test_control_fanout $reports/place_test_controls.rpt
 detailed_placement
 estimate_parasitics -placement
 
