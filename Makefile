@@ -110,9 +110,14 @@ ROUTE_END_ITER ?= 20
 route: hold-capture
 	$(call stage,route,$(BUILD)/hold_capture.odb flow/route.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER),$(BUILD)/route.odb,ROUTE_END_ITER=$(ROUTE_END_ITER) $(call run,route,hold_capture))
 
+ECO ?= vt
+
 # Timing ECO on the routed database, on its extracted wires
-eco: route
-	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl flow/clock_balance.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/eco.odb,$(call run,eco,route))
+# It reads the routed database, or with ECO=both the threshold-voltage
+# stage's database, so that it repairs only what that stage left.
+ECO_INPUT := $(if $(filter both,$(ECO)),eco_vt,route)
+eco: $(subst _,-,$(ECO_INPUT))
+	$(call stage,eco,$(BUILD)/$(ECO_INPUT).odb flow/eco.tcl flow/clock_balance.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ECO_INPUT=$(ECO_INPUT),$(BUILD)/eco.odb,$(call run,eco,$(ECO_INPUT)))
 
 # Timing ECO by threshold-voltage swap: no placement or routing change
 eco-vt: route
@@ -123,9 +128,9 @@ eco-vt: route
 # the cells it changed, and passes the database on unchanged when nothing is
 # negative. ECO=1 runs it; ECO=vt, the default, runs the threshold-voltage
 # swap stage (flow/eco_vt.tcl) instead, as r12's closing database was made;
-# ECO=0 takes the final database straight from routing.
-ECO ?= vt
-FINAL_INPUT := $(if $(filter 1,$(ECO)),eco,$(if $(filter vt,$(ECO)),eco_vt,route))
+# ECO=both runs the swap stage and then this one; ECO=0 takes the final
+# database straight from routing.
+FINAL_INPUT := $(if $(filter 1 both,$(ECO)),eco,$(if $(filter vt,$(ECO)),eco_vt,route))
 FINAL_TARGET := $(subst _,-,$(FINAL_INPUT))
 final: $(FINAL_TARGET)
 	$(call stage,final,$(BUILD)/$(FINAL_INPUT).odb flow/final.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS),$(BUILD)/final.odb $(BUILD)/final.v,$(call run,final,$(FINAL_INPUT)))

@@ -83,8 +83,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 pull_far_leaves eco 15.0
+# The repair keeps a margin, since the nets that it buffers are timed on
+# global-route estimates until they are routed, and those fell short of the
+# routed slew by a third on r14's scan enable nets.
 if {$slews > 0 || $caps > 0} {
-  repair_design_with_test_controls
+  repair_design_with_test_controls -slew_margin 20 -cap_margin 10
 }
 lassign [slacks] setup hold
 if {$setup < $setup_margin} {

@@ -160,3 +160,36 @@ buffer drives more pins than the estimate can be trusted for. It has not
 been made: this run ended the session.
 
 r14 is therefore not signed off, and Release 1.0 stays on r13.
+
+The incremental ECO stage on r14
+--------------------------------
+
+The ECO stage (``flow/eco.tcl``, run by hand with ``STAGE=eco
+INPUT=eco_vt`` at four threads, the input being r14's threshold-voltage
+stage database) was tried as a repair of the electrical miss on the routed
+database, with its slew repair now aiming 20% inside the limit. Its lines::
+
+   eco: func before, extracted: setup WNS 5.1 ps, hold WNS 5.6 ps, 45 slew and 0 capacitance misses
+   eco: 5 leaf buffers more than 15 um from the centre of their registers, moved onto them (farthest 22.7 um)
+   [INFO RSZ-0034] Found 47 slew violations.
+   [INFO RSZ-0038] Inserted 70 buffers in 46 nets.
+   eco: func after repair: setup WNS 5.1 ps, hold WNS 5.6 ps, 0 slew and 0 capacitance misses
+   eco: legalizing the changed cells alone failed (DPL-0036), legalizing again with every cell free
+   eco: 154 cells new, resized or moved, 284 nets to route again
+   eco: guides cleared on 108342 unchanged nets, kept on 284
+
+The repair closed every slew miss on the extracted wires, and the free
+legalization moved few cells (154 changed in all; r12's moved 2,119). The
+detailed route of the 284 nets then stood at::
+
+   Completing 10% with 0 violations.     elapsed time = 00:03:57, memory = 17675.39 (MB).
+   Completing 20% with 0 violations.     elapsed time = 00:11:23, memory = 29162.06 (MB).
+   Completing 30% with 1270 violations.  elapsed time = 00:16:23, memory = 37830.55 (MB).
+
+and was stopped there, because the machine had 3 GB left and run r15 was
+about to start its own global routing. Two findings: the router's memory
+grows with the share of the die that its first iteration has walked, not
+with the nets it routes (284 nets at four threads reached 37.8 GB at 30%,
+while the full route of every net at ten threads peaked at 41.9 GB), and
+the violations appear in the regions of the changed nets as on r12. The
+stage has still not written a routed database.
