@@ -43,6 +43,9 @@ read_sdc constraints/$mode.sdc
 proc setup_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
+proc setup_tns {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+}
 proc hold_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
@@ -119,6 +122,150 @@ for {set round 0} {$round < 8 && [setup_wns] < $setup_target} {incr round} {
   if {$taken_back == [llength $changed]} break
 }
 
+# Setup by an earlier SRAM clock
+# A read path from an SRAM whose cells are SLVT already has one lever left
+# that changes no wire: the macro's own clock buffer (clkbuf_macro_*, which
+# the tree stage gives each macro to clock it ahead of its flops) one
+# flavour faster, RVT to LVT or LVT to SLVT, which launches the read
+# earlier. On r15's global routes the worst setup path ran from the first
+# suppressor kept-flag RAM's read data to s2_over[0] through SLVT cells only
+# (-36.4 ps). A round is taken back whole where the worst setup slack gets
+# worse, the total negative slack no better, or hold falls under its floor.
+set hastened [dict create]
+set faster {R L L SL}
+proc read_extraction {} {
+  global build
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $build/eco_vt.spef
+  }
+}
+for {set round 0} {$round < 2 && [setup_wns] < $setup_target} {incr round} {
+  set before [setup_wns]
+  set before_tns [setup_tns]
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 3 -slack_max $setup_target]
+  set changed {}
+  foreach path_end $ends {
+    set points [get_property $path_end points]
+    set start [sta::sta_to_db_inst [get_cells -of_objects [get_property [lindex $points 0] pin]]]
+    if {![[$start getMaster] isBlock]} continue
+    set clock_net [[$start findITerm clk] getNet]
+    if {$clock_net eq "NULL" || [$clock_net getFirstOutput] eq "NULL"} continue
+    set buffer [[$clock_net getFirstOutput] getInst]
+    set name [$buffer getName]
+    if {![string match clkbuf_macro_* $name] || [dict exists $hastened $name] || [dict exists $swapped $name]} continue
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} continue
+    set target ${base}_ASAP7_75t_[dict get $faster $flavour]
+    if {[get_lib_cells -quiet */$target] eq ""} continue
+    replace_cell [get_cells $name] $target
+    dict set hastened $name $master
+    lappend changed $name
+    if {$flavour eq "L"} {
+      incr slvt
+    }
+  }
+  if {![llength $changed]} {
+    puts "eco_vt: SRAM clock round $round found no SRAM clock buffer to speed up"
+    break
+  }
+  # A swapped clock buffer's net loses its extracted parasitics in the timer
+  # (see the hold round below), so the extraction is read again.
+  read_extraction
+  if {[setup_wns] < $before || [setup_tns] <= $before_tns || [hold_wns] < $floor} {
+    puts [format "eco_vt: SRAM clock round %d sped up %d clock buffers: setup WNS %.1f ps, hold WNS %.1f ps; taken back" \
+      $round [llength $changed] [setup_wns] [hold_wns]]
+    foreach name $changed {
+      set master [dict get $hastened $name]
+      if {[string match *_L $master]} {
+        incr slvt -1
+      }
+      replace_cell [get_cells $name] $master
+      dict unset hastened $name
+    }
+    read_extraction
+    break
+  }
+  puts [format "eco_vt: SRAM clock round %d sped up %d clock buffers (%s); setup WNS %.1f ps, hold WNS %.1f ps" \
+    $round [llength $changed] [join $changed {, }] [setup_wns] [hold_wns]]
+}
+
+# Setup by a later capture clock
+# Where a failing path's cells are SLVT and its launch can't move, the
+# capturing register's leaf can come later: the global routing stage puts
+# delay buffers (BUFx4f, named *_delay_*) ahead of the leaves that it raises
+# towards their group's latest registers, and one flavour slower (LVT to
+# RVT) such a buffer adds delay to that leaf alone, with no wire changed. On
+# r15's routed database the one failing endpoint, u_suppressor/s2_over[0]
+# (-13.6 ps at SS), is captured behind such a buffer. The next round slows
+# the leaf buffer itself where that is not enough. A round is taken back
+# whole where the worst setup slack gets no better, the total negative slack
+# no better, or hold falls under its floor.
+set delayed [dict create]
+set slower_once {SL L L R}
+for {set round 0} {$round < 2 && [setup_wns] < 0.0} {incr round} {
+  set before [setup_wns]
+  set before_tns [setup_tns]
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0]
+  set changed {}
+  foreach path_end $ends {
+    set end [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]]
+    if {[[$end getMaster] isBlock]} continue
+    set clock_pin [$end findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]] || [[$clock_pin getNet] getSigType] ne "CLOCK"} continue
+    set targets {}
+    if {$round == 0} {
+      set feed [[$leaf findITerm A] getNet]
+      while {$feed ne "NULL" && [$feed getFirstOutput] ne "NULL"} {
+        set buffer [[$feed getFirstOutput] getInst]
+        if {![string match *_delay_* [$buffer getName]]} break
+        lappend targets $buffer
+        set feed [[$buffer findITerm A] getNet]
+      }
+    } else {
+      set targets [list $leaf]
+    }
+    foreach buffer $targets {
+      set name [$buffer getName]
+      if {[dict exists $delayed $name] || [dict exists $hastened $name] || [dict exists $swapped $name]} continue
+      set master [[$buffer getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} continue
+      set target ${base}_ASAP7_75t_[dict get $slower_once $flavour]
+      if {[get_lib_cells -quiet */$target] eq ""} continue
+      replace_cell [get_cells $name] $target
+      dict set delayed $name $master
+      lappend changed $name
+      if {$flavour eq "SL"} {
+        incr slvt -1
+      }
+    }
+  }
+  if {![llength $changed]} {
+    puts "eco_vt: capture clock round $round found no clock buffer to slow"
+    continue
+  }
+  read_extraction
+  if {[setup_wns] <= $before || [setup_tns] <= $before_tns || [hold_wns] < $floor} {
+    puts [format "eco_vt: capture clock round %d slowed %d clock buffers: setup WNS %.1f ps, hold WNS %.1f ps; taken back" \
+      $round [llength $changed] [setup_wns] [hold_wns]]
+    foreach name $changed {
+      set master [dict get $delayed $name]
+      if {[string match *_SL $master]} {
+        incr slvt
+      }
+      replace_cell [get_cells $name] $master
+      dict unset delayed $name
+    }
+    read_extraction
+    continue
+  }
+  puts [format "eco_vt: capture clock round %d slowed %d clock buffers (%s); setup WNS %.1f ps, hold WNS %.1f ps" \
+    $round [llength $changed] [join $changed {, }] [setup_wns] [hold_wns]]
+}
+
 # Hold by a slower flavour
 # On r13's routed database this stage's extraction read hold -0.6 ps at FF
 # on a shift link timed in func (heap 0's right_less_q[111] QN straight to
@@ -162,7 +309,7 @@ for {set round 0} {$round < 6 && [hold_wns] < $hold_target} {incr round} {
   }
   set changed {}
   dict for {name cell} $candidates {
-    if {[dict exists $slowed $name] || [dict exists $swapped $name]} continue
+    if {[dict exists $slowed $name] || [dict exists $swapped $name] || [dict exists $hastened $name] || [dict exists $delayed $name]} continue
     set master [get_property $cell ref_name]
     if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} continue
     set target ${base}_ASAP7_75t_[dict get $slower $flavour]
@@ -226,6 +373,12 @@ set channel [open $reports/eco_vt_swaps.txt w]
 dict for {name master} $swapped {
   puts $channel "$name $master [get_property [get_cells $name] ref_name]"
 }
+dict for {name master} $hastened {
+  puts $channel "$name $master [get_property [get_cells $name] ref_name]"
+}
+dict for {name master} $delayed {
+  puts $channel "$name $master [get_property [get_cells $name] ref_name]"
+}
 dict for {name master} $slowed {
   puts $channel "$name $master [get_property [get_cells $name] ref_name]"
 }
@@ -235,5 +388,5 @@ set setup [setup_wns]
 set hold [hold_wns]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/eco_vt_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/eco_vt_hold.rpt
-puts [format "eco_vt: %s after: %d cells swapped to SLVT, %d slowed for hold, setup WNS %.1f ps, hold WNS %.1f ps, SLVT %d of %d cells" \
-  $mode [dict size $swapped] [dict size $slowed] $setup $hold $slvt $std_cells]
+puts [format "eco_vt: %s after: %d cells swapped to SLVT, %d SRAM clock buffers sped up, %d capture clock buffers slowed, %d slowed for hold, setup WNS %.1f ps, hold WNS %.1f ps, SLVT %d of %d cells" \
+  $mode [dict size $swapped] [dict size $hastened] [dict size $delayed] [dict size $slowed] $setup $hold $slvt $std_cells]
