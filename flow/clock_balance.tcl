@@ -81,9 +81,22 @@ proc pull_far_leaves {stage limit {move 1}} {
     set net [[$inst findITerm Y] getNet]
     set leaf 1
     set points {}
+    set dummies {}
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} continue
       set load [$pin getInst]
+      # A dummy load that the tree builder put beside the leaf to even out
+      # its load (clkload*) says nothing of where the registers are. On r15
+      # four leaves each drove one register and one dummy; the centre then
+      # lay halfway, the load nearest it was the dummy under the leaf, and
+      # the leaf never moved: heap 1's entry_q[92] was clocked from 35 um
+      # away across the heap 3 box macro, with 120 ps of clock slew at TT
+      # (sign-off's limit 60 ps). Dummies are left out of the centre and
+      # move with their leaf.
+      if {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+        continue
+      }
       if {[[$load getMaster] isBlock]} {
         set leaf 0
         break
@@ -110,8 +123,10 @@ proc pull_far_leaves {stage limit {move 1}} {
       }
     }
     if {$move} {
-      $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
-      $inst setPlacementStatus PLACED
+      foreach buffer [concat [list $inst] $dummies] {
+        $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+        $buffer setPlacementStatus PLACED
+      }
     }
     set worst [expr {max($worst, $distance)}]
     incr moved
