@@ -34,3 +34,9 @@ r14,4452250,grt,-11.1,-11.1,-7.9,6,,
 r14,02e8672,grt,2.7,0.0,-7.5,6,,
 r14,02e8672,route,-21.9,,5.6,,0,
 r14,02e8672,eco_vt,5.1,,5.6,,0,
+r15,9ef5176,place,-12.9,-42.5,-14.5,,,12379
+r15,9ef5176,cts,8.7,0.0,14.2,,,
+r15,9ef5176,grt,-36.4,-78.0,4.6,50,,
+r15,9ef5176,route,-16.7,,-1.7,,0,
+r15,9ef5176,eco_vt,-13.6,,2.9,,0,
+r15b,2a40868,eco_vt,3.3,,2.9,,0,

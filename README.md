@@ -103,8 +103,8 @@ stages can also be run one by one:
 | `make grt` | global route, the trees balanced again on the routes, repair in func |
 | `make hold-shift`, `make hold-capture` | hold repair in the test modes on the global routes |
 | `make route` | detailed route on M2 to M7 with decap and filler fill |
-| `make eco-vt`, `make final` | the threshold-voltage ECO stage, the default (`ECO=vt`) (`flow/eco_vt.tcl`: cells of the failing setup paths swapped to SLVT, then the cells of the failing hold paths one flavour slower, on the extracted wires, no placement or routing change), then the final database and netlist from it; r13's closing database was made this way |
-| `make eco`, `make final ECO=1` | the incremental ECO stage (`flow/eco.tcl`: slew and timing repair on the extracted wires, far clock leaves moved, incremental routing of the changed nets); it has not yet written a routed database (see Status); `ECO=0` takes the final database straight from routing |
+| `make eco-vt`, `make final` | the threshold-voltage ECO stage, the default (`ECO=vt`) (`flow/eco_vt.tcl`: cells of the failing setup paths swapped to SLVT; where that is not enough, the launching RAM's clock buffer one flavour faster and the capturing leaf's delay buffer one flavour slower; then the cells of the failing hold paths one flavour slower; on the extracted wires, no placement or routing change), then the final database and netlist from it; r13's closing database was made this way |
+| `make eco`, `make final ECO=1` | the incremental ECO stage (`flow/eco.tcl`: slew and timing repair on the extracted wires, far clock leaves moved, incremental routing of the changed nets); `ECO=both` runs it after the threshold-voltage stage; it has not yet written a routed database (see Status); `ECO=0` takes the final database straight from routing |
 | `make gds` | GDS streamed out with the kit's cell layouts |
 | `make views` | hand-off views in `build/flow/views/`: GDS, LEF, Liberty per mode and corner, SPEF per corner, SDC per mode, netlists with and without physical cells, chain definition, IR maps; `scripts/check_views.py` fails on a missing or empty one |
 | `make layout-picture` | the layout picture of this page, `doc/images/layout.svg` |
@@ -141,8 +141,10 @@ seen to fail on a bad input:
 
 ## Status
 
-Records: `runs/r13_leaves_and_release_run.rst` for r13 (and the runs before
-it in `runs/`), the stage figures in `runs/runs.csv`, and sign-off's own
+Records: `runs/r13_leaves_and_release_run.rst` for r13, the released
+layout, `runs/r14_gate_clusters_and_detours.rst` and
+`runs/r15_test_control_trees.rst` for the runs after it (and the runs
+before it in `runs/`), the stage figures in `runs/runs.csv`, and sign-off's own
 figures in `runs/signoff.csv` (written by sign-off run 10 on r13).
 
 Closed:
@@ -206,30 +208,61 @@ go from a clean clone of commit 02e8672, which changes the tree and global
 routing stages for the register skew: clock gates share a leaf buffer only
 within 20 um, and the global routing stage delays the early leaves of a
 group towards registers that detoured routes leave late. Its final layout
-(routed with no violation, 55.7% utilization, SLVT 4.8%, func setup +5.1 ps
-and hold +5.6 ps on the Vt ECO stage's own extraction) passes the project's
-clock report in every mode: register skew inside groups 0 to 3 at SS is 44.0,
-41.8, 44.3 and 44.3 ps in func (r13: 44.4, 41.5, 85.8 and 112.5), at most
-49.6 ps in capture, with the group means within 22.2 ps (capture 25.8 ps).
-It is not signed off: `signoff run --release` on it fails electrical, with
-19 scan enable pins of one net over the 0.32 ns slew limit at SS (0.331 ns;
-45 pins, 0.348 ns, at FF), 95 flop SE pins in the anchor decoder driven by
-one buffer; slack passes in every mode and corner. Every other figure in
-this README is r13's.
+passes the project's clock report in every mode (register skew inside groups
+0 to 3 at SS 44.0, 41.8, 44.3 and 44.3 ps in func; r13: 44.4, 41.5, 85.8
+and 112.5), but `signoff run --release` on it fails electrical: 19 scan
+enable pins of one net over the 0.32 ns slew limit at SS (0.331 ns; 45
+pins, 0.348 ns, at FF), 95 SE pins behind one BUFx24 that the placement
+stage's repair had put there.
+
+Run r15 (`runs/r15_test_control_trees.rst`) is `make signoff` in one go
+from a clean clone of commit 9ef5176, whose placement stage builds the
+`scan_en` and `test_mode` trees itself with at most 32 loads a net (r14: up
+to 103). Layout through GDS took 4 h 20 min (detailed routing 2 h 9 min,
+peak 40.4 GB), 55.5% utilization, SLVT 5.1%. Its sign-off step passed
+electrical (19 of 19; worst slew 298 ps on the stage's extraction) and
+failed slack on one path (func setup -13.6 ps at SS, a kept-flag RAM read
+whose cells were all SLVT) and clocks on one register clock pin (120.3 ps
+of clock slew at TT against 60, heap 1's `entry_q[92]`, clocked from a leaf
+35 um away across the heap 3 box macro). The project's clock report on it
+fails too: register skew 43.4, 54.4, 77.1 and 60.4 ps in groups 0 to 3 at
+SS, the latest registers below clock gates whose subtrees came out late
+with r15's placement. The threshold-voltage stage of commit 2a40868 then
+closed the setup path without a wire change (the RAM's clock buffer one
+flavour faster, the capturing leaf's delay buffer one slower: -13.6 to
++3.3 ps on its own extraction), and `signoff run --release` on that
+layout, r15b, ended SIGNOFF FAIL on clocks alone: 30 checks passed (slack
+63 of 63 items, func setup +3.3 ps at SS, hold at least +1.4 ps; electrical
+19 of 19; record within 2% of r13's figures), and the clock-slew item of
+each mode failed on that one register. r15 and r15b are not released; every
+other figure in this README is r13's.
 
 Open:
 
 - Register skew on the released layout: r13 (Release 1.0) has 85.8 and
   112.5 ps inside groups 2 and 3 at SS against the project's 50 ps. r14's
-  layout meets it (above), but fails sign-off's slew limit on one scan
-  enable net; the next step is a fanout bound on the scan enable and test
-  mode trees where they are built, and a new run from the tree stage.
+  layout met it but failed electrical; r15, which fixed electrical, misses
+  it in groups 1 to 3. The gated subtrees are the late end in r15; the
+  early-leaf raising on the global routes reaches them on one placement
+  (r14) and not on another (r15). Not closed by the flow yet.
+- Clock slew on r15: one leaf drove a register 35 um away, because the
+  tree stage's pull of far leaves took the tree builder's dummy load under
+  the leaf for the leaf's nearest load and never moved it. Commit 240c4e6
+  leaves dummies out and moves them with their leaf (on r15b's final
+  database it then finds 13 such leaves, up to 44.6 um); it has not been
+  through a flow run.
 - `make signoff` in one go from a clean checkout of the released commit.
   The one-go run was made on commit 86f834e, whose layout missed hold on two
   endpoints; the released layout of f4483b6 reused that run's stages up to
   detailed routing (their stamps matched) and reran the ECO stage and
   everything after it (`make signoff`: 8 of 9 steps passed in 94.6 minutes,
-  the clock report failing as above). A one-go run takes about 4 h 40 min.
+  the clock report failing as above). The one-go runs of r14 and r15 (4 h
+  20 min to GDS) ended on the misses above.
+- The incremental ECO stage has not written a routed database. On r14's
+  Vt-stage database (`ECO=both`, which runs it after the threshold-voltage
+  stage) its repair closed all 45 slew misses with 70 buffers, but its
+  detailed route of 284 nets stood at 1,270 violations and 37.8 GB 30% into
+  the first iteration and was stopped.
 
 Known weaknesses:
 
@@ -239,18 +272,23 @@ Known weaknesses:
   on an SI pin, and the thinnest hold path at FF (+4.8 ps) is such a link.
 - Hold slack is thin: +4.8 ps at FF in every mode on r13, under the 4 to 6 ps
   by which a block's hold can read worse in flat timing at the top.
-- Slew is close to its limit: 0.317 ns at FF against 0.32 ns, on a scan
-  enable pin in heap 2.
+- Slew is close to its limit on r13: 0.317 ns at FF against 0.32 ns, on a
+  scan enable pin in heap 2. The scan enable tree is now built with at most
+  32 loads a net (r15: worst slew 298 ps, on a heap 3 queue data net).
 - The hold round of the threshold-voltage ECO stage slowed heap 0's box RAM
   clock buffer to RVT, so that RAM is clocked about 13 ps later than the
   tree stage placed it; its read paths keep over 770 ps of setup slack and
   its write inputs over 20 ps of hold slack on the stage's own extraction.
-- The incremental ECO stage (`ECO=1`) has not yet written a routed database
-  (see Closed). The threshold-voltage stage serves only where a Vt swap is
-  enough.
+- The incremental ECO stage (`ECO=1`, `ECO=both`) has not yet written a
+  routed database (see Open). The threshold-voltage stage serves only where
+  a Vt swap is enough.
 - The router's memory: r13's detailed route peaked at 40.2 GB of the
-  machine's 48 GB at ten threads (r12: 41.4 GB). No cause inside the router
-  has been found; a second routing run cannot share the machine.
+  machine's 48 GB at ten threads (r12: 41.4 GB, r15: 40.4 GB). The memory
+  grows with the share of the die that the first iteration has walked, not
+  with the number of nets routed: the ECO stage's route of 284 nets at four
+  threads reached 37.8 GB 30% into its first iteration, where r14's full
+  route at ten threads stood at 28.0 GB. No cause inside the router has
+  been found; a second routing run cannot share the machine.
 - Global routing overflow: 41 edges on r13 (r12: 9) after the slew repair's
   985 buffers; detailed routing cleared them.
 - `make clock-report` stops at its first failing report (func at SS), so
