@@ -114,6 +114,12 @@ therefore not a property of the flow yet.
 One-go verdict
 --------------
 
+The run ended ``7 passed, 2 failed`` after 21,393 s (5 h 57 min), the
+failed steps being the clock report and the sign-off command. Its views
+step passed in 2,360 s (28 views; the project's IR maps of r15 at 1.25
+times: func 0.93% VDD and 0.97% VSS at 53.80 mW, shift 0.74% and 0.90% at
+41.08 mW, limit 3%). Step by step:
+
 ``make signoff`` of commit 9ef5176 from a clean clone: layout through GDS
 passed in 15,627 s (4 h 20 min; r14: 18,296 s), bump feed points, floorplan,
 Vt and scan targets passed, the clock report failed (above), the scan shift

@@ -201,7 +201,9 @@ Closed:
   commit 0befefe 10 of 10 in 1,122 s beside a sign-off run and `make views`;
   a clean clone of commit 4e0e420 10 of 10 in 868 s on an idle machine; a
   clean clone of commit 02e8672 (every file that CI runs as on main's last
-  commit) 10 of 10 in 2,127 s with five cores beside the r14 layout run.
+  commit) 10 of 10 in 2,127 s with five cores beside the r14 layout run;
+  a clean clone of commit 240c4e6 10 of 10 in 1,972 s with five cores
+  beside r15's views, r15b's release run and a tree-stage run.
 
 Run r14 (`runs/r14_gate_clusters_and_detours.rst`) is `make signoff` in one
 go from a clean clone of commit 02e8672, which changes the tree and global
@@ -256,8 +258,9 @@ Open:
   endpoints; the released layout of f4483b6 reused that run's stages up to
   detailed routing (their stamps matched) and reran the ECO stage and
   everything after it (`make signoff`: 8 of 9 steps passed in 94.6 minutes,
-  the clock report failing as above). The one-go runs of r14 and r15 (4 h
-  20 min to GDS) ended on the misses above.
+  the clock report failing as above). The one-go runs of r14 and r15 ended
+  on the misses above (r15: 7 of 9 steps passed in 5 h 57 min, GDS after
+  4 h 20 min).
 - The incremental ECO stage has not written a routed database. On r14's
   Vt-stage database (`ECO=both`, which runs it after the threshold-voltage
   stage) its repair closed all 45 slew misses with 70 buffers, but its
