@@ -199,3 +199,28 @@ leaves, up to 44.6 um, and puts this one onto its register. It has not been
 through a flow run: that needs the tree stage again, and the run did not fit
 in the session. No wire-free change reaches a clock slew of 120 ps against
 60, and the incremental ECO stage can't yet route.
+
+r16 to global routing: the dummy-load fix
+-----------------------------------------
+
+Commit 240c4e6 was run from the tree stage through global routing on r15's
+placement and chains (a copy of the build, so that every stage up to the
+stitched placement was up to date; eight threads, not the closing runs'
+ten, so its figures are not those that a ten-thread run would give)::
+
+   cts: 0 leaf buffers more than 15 um from the centre of their registers, moved onto them (farthest 0.0 um)
+   cts: setup WNS 9.1 ps, TNS 0.0 ps, hold WNS 14.6 ps
+   clock_balance: group g0 mean 409.4 ps, min 401.2, max 441.8, skew 40.7 ps over 2605 sinks
+   clock_balance: group g1 mean 419.2 ps, min 407.8, max 445.6, skew 37.8 ps over 2677 sinks
+   clock_balance: group g2 mean 417.6 ps, min 406.5, max 446.4, skew 39.9 ps over 2143 sinks
+   clock_balance: group g3 mean 411.5 ps, min 398.7, max 435.9, skew 37.2 ps over 2500 sinks
+   grt: overflow 0, setup WNS -4.4 ps, TNS -4.4 ps, hold WNS 8.8 ps
+
+Against r15 at the same point: no far leaf left (r15: the same four in
+every round), register skew on the global routes 37.2 to 40.7 ps (r15: up
+to 86.8 ps in group 1), the group means within 10 ps, setup before the
+stage's repair -52.3 ps on 528 endpoints (r15: -162.2 ps on 610) and after
+it -4.4 ps on one endpoint (r15: -36.4 ps), no overflow (r15: 50), 5,489
+hold buffers after the tree stage (r15: 5,623). It was not routed in
+detail: the session ended first. This is the state from which the next
+run should start detailed routing.

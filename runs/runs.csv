@@ -40,3 +40,5 @@ r15,9ef5176,grt,-36.4,-78.0,4.6,50,,
 r15,9ef5176,route,-16.7,,-1.7,,0,
 r15,9ef5176,eco_vt,-13.6,,2.9,,0,
 r15b,2a40868,eco_vt,3.3,,2.9,,0,
+r16,240c4e6,cts,9.1,0.0,14.6,,,
+r16,240c4e6,grt,-4.4,-4.4,8.8,0,,

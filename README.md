@@ -251,8 +251,11 @@ Open:
   tree stage's pull of far leaves took the tree builder's dummy load under
   the leaf for the leaf's nearest load and never moved it. Commit 240c4e6
   leaves dummies out and moves them with their leaf (on r15b's final
-  database it then finds 13 such leaves, up to 44.6 um); it has not been
-  through a flow run.
+  database it then finds 13 such leaves, up to 44.6 um). Run from the tree
+  stage through global routing on r15's placement (r16, eight threads, not
+  routed in detail): no far leaf left, register skew on the global routes
+  37.2 to 40.7 ps in the four groups (r15: up to 86.8), no overflow (r15:
+  50), setup -4.4 ps on one endpoint (r15: -36.4).
 - `make signoff` in one go from a clean checkout of the released commit.
   The one-go run was made on commit 86f834e, whose layout missed hold on two
   endpoints; the released layout of f4483b6 reused that run's stages up to
