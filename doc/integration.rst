@@ -6,14 +6,14 @@ perception accelerator, once per sensor pipeline. You connect it through a head
 stream on its west edge, a box stream on its east edge, and APB, clocks, resets
 and test pins on its south edge. It takes its power from bumps over it on M9.
 The ports, registers and reset behaviour are given in the interface
-description. Every figure on this page comes from the final layout of run r17
+description. Every figure on this page comes from the final layout of run r19
 (the routed database with the threshold-voltage ECO), unless it names another
 run.
 
 Outline and pins
 ----------------
 
-The outline of run r17 is 245.38 x 175.23 um with its origin at the lower left
+The outline of run r19 is 245.38 x 175.23 um with its origin at the lower left
 corner. Signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east
 edges and on M5 on the south edge. The block routes signals on M2 to M7, so the
 abstract blocks M1 to M7 over the whole outline. You can route over the block
@@ -21,7 +21,7 @@ on M8 and M9 only between its supply straps, which are the VDD and VSS pins of
 the abstract.
 
 +-------------------------------------------------+-------+-------+--------------------+
-| Pins                                            | Edge  | Layer | Span (run r17), um |
+| Pins                                            | Edge  | Layer | Span (run r19), um |
 +=================================================+=======+=======+====================+
 | ``s_axis_tdata[255:0]``, ``s_axis_tvalid``,     | west  | M4    | y 62.4 to 87.1     |
 | ``s_axis_tlast``, ``s_axis_tready``             |       |       |                    |
@@ -47,8 +47,8 @@ Keep-out
 A square of 30 x 30 um is kept free for the thermal sensor and process
 monitor. It is centred at half the width and a third of the height down from
 the north edge, at x 107.676 to 137.676 um and y 101.79 to 131.79 um in run
-r17. It carries a placement blockage and routing blockages on M1 to M5, and
-run r17 holds no cell and no supply wire there on those layers. M6 and M7
+r19. It carries a placement blockage and routing blockages on M1 to M5, and
+run r19 holds no cell and no supply wire there on those layers. M6 and M7
 signal wires, the M6 and M7 straps and the M8 and M9 straps pass over it.
 
 The abstract does not show the opening, because its obstruction covers M1 to
@@ -79,11 +79,11 @@ Clocks
 The clock pins feed nine clock multiplexers placed in the three rows just
 above them, and the block's own trees start behind those multiplexers. The
 four group trees of ``clk`` are balanced to one insertion delay: the group
-means at the registers lie between 382.5 and 402.9 ps at the slow corner in
-run r17 (``make clock-report``), and register skew inside group 2 still
-reaches 73.5 ps there, from ten registers behind one detoured clock net (the
-other groups stay within 38.9 ps). Balance your tree to the block's pin so that the
-launching registers at your level see ``clk`` at the block's mean arrival. The
+means at the registers lie between 382.5 and 403.8 ps at the slow corner in
+run r19 (``make clock-report``), and register skew inside each group stays
+within 49.9 ps there (group 2; the other groups within 39.4 ps). Balance your
+tree to the block's pin so that the launching registers at your level see
+``clk`` at the block's mean arrival. The
 Liberty models carry the insertion delay in their arcs.
 
 Every path between ``clk`` and ``pclk`` inside the block ends in a two-flop
@@ -151,7 +151,7 @@ Test
 +-------------+---------------+-------------+---------------------------------------------+
 
 The block has 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, of 635 or 636
-flops (run r17). Each group of flops shifts on its own clock at 250 MHz. The
+flops (run r19). Each group of flops shifts on its own clock at 250 MHz. The
 rising edges of ``scan_clk0`` to ``scan_clk3`` are 1 ns apart in that order
 within each 4 ns period, which limits the peak shift current to one group at a
 time. A load therefore takes 636 periods, or 2.544 us. Apply each ``scan_in``
@@ -160,11 +160,11 @@ each ``scan_out`` 1 ns before the next edge of the group that holds its last
 flop.
 
 A chain takes its flops in group order, so it crosses at most into the next
-later group, through a lockup latch clocked by the earlier group. Run r17 has
+later group, through a lockup latch clocked by the earlier group. Run r19 has
 three.
 
 +-----------------------+-------+-------------------+--------+-----------------------+
-| Latch                 | Chain | After position    | Groups | Placed at (run r17)   |
+| Latch                 | Chain | After position    | Groups | Placed at (run r19)   |
 +=======================+=======+===================+========+=======================+
 | ``scan_lockup_4_g0``  | 4     | 59                | 0 to 1 | x 23.8, y 170.4 um    |
 +-----------------------+-------+-------------------+--------+-----------------------+
@@ -188,7 +188,7 @@ Power
 
 The block takes VDD and VSS from bumps on a 50 um pitch over it, 25 um from
 the lower left corner, with the two rails alternating in a checkerboard. Run
-r17 has ten bumps on each rail. Each bump lands on the M9 straps under its
+r19 has ten bumps on each rail. Each bump lands on the M9 straps under its
 pad. The grid has pairs of 2 um M8 and M9 straps every 6.25 um, M7, M6 and
 M5 straps, and M1 and M2 rails. The M8 and M9 straps are the supply pins of the
 abstract.
@@ -200,7 +200,7 @@ placement, fed at the M9 points under the bumps, and scaled to 1.25 times
 their power, since static drop is linear in current.
 
 +---------+--------------+------+---------------------+------------------------------------+
-| Mode    | Power at 1x  | Rail | Worst drop at 1.25x | Where (run r17)                    |
+| Mode    | Power at 1x  | Rail | Worst drop at 1.25x | Where (run r19)                    |
 +=========+==============+======+=====================+====================================+
 | func    | 53.3 mW      | VDD  | 6.52 mV, 0.93%      | x 22.1, y 172.5 um, at the anchor  |
 |         |              |      |                     | table's clock buffer, in the       |
@@ -228,14 +228,14 @@ typical-only SRAM views and are estimates.
 
 .. figure:: images/ir_func.png
 
-   Static drop in func at 1.25 times the workload's power, run r17, VDD on the
+   Static drop in func at 1.25 times the workload's power, run r19, VDD on the
    left and VSS on the right. Macros are outlined in white, the keep-out is
    dashed, and the cross marks the worst point. Drawn by
    ``scripts/ir_picture.py`` from the maps of ``make ir-estimate``.
 
 .. figure:: images/ir_shift.png
 
-   Static drop in shift at 1.25 times shift power, run r17, drawn in the same
+   Static drop in shift at 1.25 times shift power, run r19, drawn in the same
    way from the maps of ``make ir-shift``.
 
 Views

@@ -49,3 +49,8 @@ r17,aea0676,route,-45.2,,-1.5,,0,
 r17,aea0676,eco_vt,4.5,,2.1,,0,
 r18,a563239,grt,-4.4,-4.4,8.8,0,,
 r18c,08dff2e,grt,-4.4,-4.4,10.0,0,,
+r19,29df47e,place,-12.9,-42.5,-14.5,,,12379
+r19,29df47e,cts,9.1,0.0,14.6,,,
+r19,29df47e,grt,-4.4,-4.4,10.0,0,,
+r19,29df47e,route,-47.6,,-3.0,,0,
+r19,29df47e,eco_vt,9.1,,3.4,,0,

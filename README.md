@@ -9,48 +9,47 @@ tracker as one score-ordered list on a 128-bit AXI4-Stream. Configuration is
 on APB. The block is flat, in ASAP7 at 1.0 GHz, with eleven SRAM macros, full
 scan on four shift-clock groups, and clock gating.
 
-![Layout of run r17](doc/images/layout.svg)
+![Layout of run r19](doc/images/layout.svg)
 
-The final layout of run r17, drawn by `scripts/layout_svg.py` (`make
-layout-picture`) from its final DEF: standard cells in 2 um tiles coloured by
-unit, the SRAM macros by name, the keep-out for the thermal sensor and
-process monitor, the soft placement blockage over the heap RAM channel, and
-the pin groups on their edges.
+The final layout of run r19, drawn by `scripts/layout_svg.py` (the script
+that `make layout-picture` runs) from its final DEF: standard cells in 2 um
+tiles coloured by unit, the SRAM macros by name, the keep-out for the
+thermal sensor and process monitor, the soft placement blockage over the
+heap RAM channel, and the pin groups on their edges.
 
-**Release 1.1: `signoff run --release` ends SIGNOFF PASS** on run r17, the
+**Release 1.2: `signoff run --release` ends SIGNOFF PASS** on run r19, the
 layout that `make signoff` builds in one go from a clean checkout of commit
-aea0676 (3 h 56 min at ten threads; layout through GDS 2 h 56 min). The
-release run (`--out build/signoff/release17`) passed 31 checks, with frozen,
-antenna and levels not applicable: setup and hold are met in func, shift
-and capture at SS, TT and FF, with no slew, capacitance or clock-slew miss
-and every goal met. The one-go run passed 8 of its 9 steps; the failed one
-is the project's own register-skew target: skew inside clock group 2
-reaches 73.5 ps at SS against 50 ps (`make clock-report`; groups 0, 1 and 3
-at 38.4, 38.9 and 38.3 ps; see Status). Release 1.1 supersedes Release 1.0
-(run r13, commit f4483b6), whose layout missed that target in two groups
-and was not built in one go from its own commit. The global routing
-stage has changed since aea0676 (commits a563239 and 08dff2e, see Open); a
-checkout of main therefore builds another layout than the released one,
-not yet routed in detail. The table gives each
-target against the figure of run r17 at commit aea0676; timing comes from
-sign-off's own extraction at each corner, and every figure that involves
-the SRAMs rests on their typical-only views and is an estimate.
+29df47e (ten threads; layout through GDS 2 h 54 min). The release run
+(`--out build/signoff/release19`) passed 31 checks, with frozen, antenna and
+levels not applicable: setup and hold are met in func, shift and capture at
+SS, TT and FF, with no slew, capacitance or clock-slew miss and every goal
+met. The one-go run passed the 8 of its 9 steps that ended, the project's
+own clock report among them: register skew inside every clock group is at
+most 49.9 ps at SS against 50 ps (group 2, by 0.1 ps; see Known
+weaknesses). The machine was shut down during the ninth step, the hand-off
+views, and r19's build did not survive the shutdown. Release 1.2
+supersedes Release 1.1 (run r17, commit aea0676), whose layout missed that
+target in group 2 (73.5 ps). The flow files that build the layout have not
+changed since 29df47e. The table gives each target against the figure of
+run r19; timing comes from sign-off's own extraction at each corner, and
+every figure that involves the SRAMs rests on their typical-only views and
+is an estimate.
 
-| Target | Limit | Measured on r17 | Source |
+| Target | Limit | Measured on r19 | Source |
 |---|---|---|---|
-| Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | SS: WNS +4.5 ps (before the Vt ECO -45.2 ps on the stage's own extraction); TT +129.6 ps; FF +179.7 ps | release run |
-| Hold, func | SS, TT and FF, 8 ps uncertainty | +7.2 ps SS, +11.7 ps TT, +2.1 ps FF | release run |
-| Shift mode | setup and hold at SS, TT and FF | setup +1,403 ps; hold +10.1 ps SS, +11.7 ps TT, +2.1 ps FF | release run |
-| Capture mode | setup and hold at SS, TT and FF | setup +1,386 ps; hold +3.3 ps SS, +9.8 ps TT, +2.1 ps FF | release run |
-| Clock trees | four group trees of `clk` at one insertion delay, group means within 30 ps, register skew inside a group at most 50 ps at SS, clock slew at most 60 ps at TT | clock slew at most 23.0 ps at TT on every register clock pin; group means 382.5 to 402.9 ps at SS in func, spread 20.4 ps (6.1 ps at FF); register skew inside groups 0 to 3: 38.4, 38.9, **73.5** and 38.3 ps at SS (one miss, the same in shift and capture); sign-off: mean clk arrival at the port registers 393.8 ps at SS, port-register skew at most 35.6 ps (FF; limit 50) | `make clock-report`, release run |
-| Placed instances | about 50,000 (estimate), 100,000 planned ceiling | 93,432 cells synthesized, 107,469 standard cells on the final layout with the tree, repair and hold buffers (85,493 without buffers and ties; 229,385 instances with fill, decap and taps) | sign-off (size), `scripts/check_vt.py` |
+| Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | SS: WNS +9.1 ps (before the Vt ECO -47.6 ps on the stage's own extraction); TT +131.2 ps; FF +180.8 ps | release run |
+| Hold, func | SS, TT and FF, 8 ps uncertainty | +6.6 ps SS, +11.6 ps TT, +3.4 ps FF | release run |
+| Shift mode | setup and hold at SS, TT and FF | setup +1,404 ps; hold +9.3 ps SS, +11.6 ps TT, +3.4 ps FF | release run |
+| Capture mode | setup and hold at SS, TT and FF | setup +1,384 ps; hold +3.0 ps SS, +10.8 ps TT, +3.4 ps FF | release run |
+| Clock trees | four group trees of `clk` at one insertion delay, group means within 30 ps, register skew inside a group at most 50 ps at SS, clock slew at most 60 ps at TT | clock slew at most 23.2 ps at TT on every register clock pin; group means 382.5 to 403.8 ps at SS in func, spread 21.3 ps (6.6 ps at FF); register skew inside groups 0 to 3: 37.6, 39.4, 49.9 and 38.4 ps at SS in func, the same in shift, and 43.2, 39.4, 49.9 and 38.4 ps in capture; sign-off: mean clk arrival at the port registers 394.3 ps at SS, port-register skew at most 36.4 ps (FF; limit 50) | `make clock-report`, release run |
+| Placed instances | about 50,000 (estimate), 100,000 planned ceiling | 93,432 cells synthesized, 107,460 standard cells on the final layout with the tree, repair and hold buffers (85,493 without buffers and ties; 229,386 instances in the final DEF with fill, decap and taps) | sign-off (size), `scripts/check_vt.py`, `scripts/check_floorplan.py` |
 | Outline | at most 43,460 um2 (locked goal) | 42,997 um2, 245.38 x 175.23 um | sign-off (goals) |
-| Utilization | 54 to 56% of the area outside macros, halos and keep-out on the final layout | 55.1% (13,888 um2 of cells in 25,220 um2) | `scripts/check_floorplan.py --final` |
-| SLVT share | at most 32% of cells | 5.1% (64 cells swapped to SLVT by the Vt ECO) | `scripts/check_vt.py` |
-| Routing | signals on M2 to M7, M8 and M9 power only | M2 to M7, 760,640 um of wire, no router violation; DRC clean beyond the stock blocks' rule classes (deck on 90 of 450 windows); LVS clean (SRAMs as LEF pins) | release run |
+| Utilization | 54 to 56% of the area outside macros, halos and keep-out on the final layout | 55.1% (13,887 um2 of cells in 25,220 um2) | `scripts/check_floorplan.py --final` |
+| SLVT share | at most 32% of cells | 5.1% (74 cells swapped to SLVT by the Vt ECO) | `scripts/check_vt.py` |
+| Routing | signals on M2 to M7, M8 and M9 power only | M2 to M7, 760,412 um of wire, no router violation; DRC clean beyond the stock blocks' rule classes (deck on 90 of 450 windows); LVS clean (SRAMs as LEF pins) | release run |
 | Static IR, func | 2.4% at the workload's power | 0.75% VDD (5.25 mV), 0.80% VSS (5.61 mV) at 84.46 mW on the dense-scene workload (estimate: SRAM power as given, 4 and 2 mW); the project's map at 1.25 times 53.3 mW reads 0.93% and 0.97% | release run (power, ir), `make ir-estimate` |
 | Static IR, shift | 3% at 1.25 times shift power | 0.74% VDD, 0.90% VSS at 1.25 times (40.58 mW at 1x: random scan data in all groups, 0.2 mW a macro), typical Liberty (an estimate, typical-only SRAM views) | `make ir-shift` in the one-go run |
-| Electrical | Liberty's and the SDC's slew and capacitance limits, a buffer behind every port | no pin over a limit: worst slew 0.299 ns at SS, 0.287 ns at TT, 0.286 ns at FF (limit 0.32); capacitance met; every port buffered | release run |
+| Electrical | Liberty's and the SDC's slew and capacitance limits, a buffer behind every port | no pin over a limit: worst slew 0.298 ns at SS, 0.270 ns at TT, 0.268 ns at FF (limit 0.32); capacitance met; every port buffered | release run |
 | Scan | 16 chains within 5%, no group over 27% | 16 chains of 635 to 636 flops, 3 lockup latches; chain check passes on the final netlist; the shift and capture simulation passes on the final netlist (0 mismatches; 2,552, 1,591, 1,362 and 1,476 flops clocked in capture by group) | `make check-final`, `make scan-shift-final` |
 | Decoder rate | at least 1,990 anchors per 1,000 cycles | 2,000 | sign-off bench, workload run |
 | Heap insertion | at most 16 cycles | 14.02 | sign-off bench, flood run |
@@ -141,13 +140,17 @@ seen to fail on a bad input:
 
 ## Status
 
-Records: `runs/r17_one_go_release.rst` for r17, the released layout;
-`runs/r13_leaves_and_release_run.rst`, `runs/r14_gate_clusters_and_detours.rst`
-and `runs/r15_test_control_trees.rst` for the runs before it (and the
-earlier runs in `runs/`); the stage figures in `runs/runs.csv`; and
-sign-off's own figures in `runs/signoff.csv`, written by `signoff run
---record` on r17's build (`--out build/signoff/record17`: SIGNOFF PASS,
-30 passed, the record itself not compared in a run that writes it).
+Records: `runs/r19_one_go_release.rst` for r19, the released layout, with
+the router memory and incremental routing probes of the same session;
+`runs/r17_one_go_release.rst` for r17 (Release 1.1) and the global routing
+trials r18 and r18c; `runs/r13_leaves_and_release_run.rst`,
+`runs/r14_gate_clusters_and_detours.rst` and
+`runs/r15_test_control_trees.rst` for the runs before them (and the earlier
+runs in `runs/`); the stage figures in `runs/runs.csv`; and sign-off's own
+figures in `runs/signoff.csv`, written by `signoff run --record` on r17's
+build (`--out build/signoff/record17`: SIGNOFF PASS, 30 passed, the record
+itself not compared in a run that writes it); the record run on r19's build
+was cut off by the same shutdown.
 
 Closed:
 
@@ -159,97 +162,114 @@ Closed:
 - The testbench passes under `signoff` on the RTL (eleven runs, 19 of 19
   items), coverage 1,907 of 1,907 lines and 1,136 of 1,136 branches, mutants
   29 of 30 and 20 of 20 in control logic; these run in CI.
-- `make signoff` in one go from a clean checkout (r17, commit aea0676): 8 of
-  9 steps passed in 3 h 56 min at ten threads; its sign-off command ended
-  SIGNOFF PASS (30 passed; the lock is not compared in a clone), and
-  `signoff run --release` from the main checkout on the same build ended
-  SIGNOFF PASS with 31 passed, `signoff/pending` empty. The step that failed
-  is the project's clock report (register skew in group 2, see Open). Its
-  stages repeat exactly: placement, chains and tree database are identical
-  byte for byte to those of the earlier runs r15 and r16 of the same inputs,
-  the tree stage at eight and at ten threads alike.
-- The layout on the locked outline (r17): 245.38 x 175.23 um, 42,997 um2
+- `make signoff` in one go from a clean checkout (r19, commit 29df47e):
+  8 of 9 steps passed at ten threads (the ninth, the hand-off views, was
+  cut off by a machine shutdown); its sign-off command ended SIGNOFF PASS (30
+  passed; the lock is not compared in a clone), and `signoff run --release`
+  from the main checkout on the same build ended SIGNOFF PASS with 31
+  passed, `signoff/pending` empty. Its stages repeat exactly: placement,
+  chains and tree database are identical byte for byte to those of r17 (and
+  so of r15 and r16) from the same inputs.
+- The layout on the locked outline (r19): 245.38 x 175.23 um, 42,997 um2
   against at most 43,460 um2, 55.1% utilization; detailed routing with no
-  violation (1 h 21 min at ten threads, peak 40.7 GB).
-- Clock slew: at most 23.0 ps at TT on every register clock pin (r15: one
+  violation (1 h 35 min at ten threads, peak 40.7 GB).
+- Register skew inside each clock group at most 50 ps at SS in every mode
+  (r19: 37.6, 39.4, 49.9 and 38.4 ps in func; r17: 73.5 ps in group 2, r13:
+  85.8 and 112.5 ps in groups 2 and 3). The cause of r17's miss was one gate
+  net of heap 3's queue that crosses heap 3's box RAM: its global route went
+  round the macro's north end, so ten registers arrived late, while the
+  global routing stage's balance had been read before its last repairs'
+  incremental routes. The stage now reports register skew and the detoured
+  clock nets on its final routes (commit a563239), and ends with a round on
+  those routes that takes the raising rounds' delay buffers out ahead of
+  leaves more than 24 ps late (commit 08dff2e): group 2 reads 44.2 ps there
+  and 49.9 ps on the detailed routes. The margin is thin (see Known
+  weaknesses).
+- Clock slew: at most 23.2 ps at TT on every register clock pin (r15: one
   pin at 120.3 ps, r12: 199 ps on 62 pins). The tree stage moves each leaf
   buffer that the tree builder put over a macro back onto its registers
   before every legalization, with the tree builder's dummy loads left out of
   the leaf's centre and moved with it (commit 240c4e6), and every clock gate
   that carries a subtree takes ICGx3.
-- Slew and capacitance: no pin over a limit at any corner (worst 0.299 ns at
+- Slew and capacitance: no pin over a limit at any corner (worst 0.298 ns at
   SS; r12: 437 pins over 0.32 ns). The placement stage builds the `scan_en`
   and `test_mode` trees with at most 32 loads a net (r14: one net of 95 SE
   pins at 0.348 ns at FF), and repair on the global routes aims 30% inside
   the slew limit.
 - Setup and hold in func, shift and capture at SS, TT and FF on sign-off's
   extraction. The threshold-voltage ECO stage (`make eco-vt`) took func setup
-  at SS from -45.2 to +4.5 ps on its own extraction (64 cells to SLVT) and,
-  with its hold round, hold from -1.5 to +2.1 ps (one cell one flavour
+  at SS from -47.6 to +9.1 ps on its own extraction (74 cells to SLVT) and,
+  with its hold round, hold from -3.0 to +3.4 ps (two cells one flavour
   slower), with no wire changed.
-- Hold padding: 6,795 hold buffers after the test-mode stages (4,870 on
-  shift links, 204 on macro inputs, 1,721 functional), against 7,839 on r12.
-- Hand-off views (`make views`, 28 views, its check passed in the one-go
-  run) and IR maps of both modes with their pictures, from r17; integration
-  notes in `doc/integration.rst` with r17's figures.
-- CI within 20 minutes: a clean clone of commit c8976a1 passed 10 of 10 in
-  855 s at the default eight cores on an idle machine, and a clean clone of
-  commit 4e0e420 10 of 10 in 868 s on an idle machine; under load a clean
+- Hold padding: 6,790 hold buffers after the test-mode stages (4,868 on
+  shift links, 204 on macro inputs, 1,718 functional), against 7,839 on r12.
+- Hand-off views (`make views`, 28 views; its check passed on r17, and
+  r19's views step did not end) and IR maps of both modes with
+  their pictures, from r19; integration notes in `doc/integration.rst` with
+  r19's figures.
+- CI within 20 minutes: the landing CI of commit 29df47e passed in 686 s;
+  a clean clone of commit c8976a1 passed 10 of 10 in 855 s at the default
+  eight cores on an idle machine, and a clean clone of commit 4e0e420 10 of
+  10 in 868 s on an idle machine; under load a clean
   clone of commit 240c4e6 took 1,972 s with five cores beside a layout run,
   views and a release run.
 
 Open:
 
-- Register skew inside clock group 2 on the released layout: 73.5 ps at SS
-  against the project's 50 ps, in func, shift and capture (groups 0, 1 and
-  3: 38.4, 38.9, 38.3 ps; the fast corner passes). Ten registers cause it,
-  below two leaves of heap 3's queue entry 0 gate, whose clock net crosses
-  heap 3's box RAM and was routed on a detour around its north end (35.0 fF
-  of wire for pins 35 um apart, 182 ps of slew at SS at the two far loads);
-  without them the group spans 41.0 ps. The global routing stage's
-  balancing rounds had read 39.9 ps in group 2, before its last repairs and
-  their incremental routes; since commit a563239 the stage also reports
-  register skew on its final routes and the clock nets whose routes stray
-  past their pins, and on r17's tree database it reads 64.7 ps in group 2
-  there, with that gate net first of eight detoured nets (run r18). Commit
-  08dff2e ends the stage with a round that takes the raising rounds' delay buffers
-  out ahead of leaves over 24 ps late on those routes: on the same tree
-  database group 2 then reads 44.2 ps (run r18c, overflow 0, setup -4.4 ps,
-  hold +10.0 ps). Not yet routed in detail, so still open. r13 (Release
-  1.0) missed the target in groups 2 and 3 (85.8, 112.5 ps), r15 in groups
-  1 to 3.
 - The incremental ECO stage has not written a routed database. On r14's
   Vt-stage database (`ECO=both`, which runs it after the threshold-voltage
   stage) its repair closed all 45 slew misses with 70 buffers, but its
   detailed route of 284 nets stood at 1,270 violations and 37.8 GB 30% into
-  the first iteration and was stopped. The threshold-voltage stage, which
-  changes no wire, closed every remaining timing miss of r17.
+  the first iteration and was stopped. The router keeps the wires of every
+  net that still has them and routes only the others in its first three
+  iterations (its incremental mode), yet it walks the whole die doing so,
+  with a full route's memory. A probe on r17's routed database (wires of 200
+  signal nets destroyed, the router run step by step with its incremental
+  pass on clips of 21 gcells) stood at 15.9 GB at four threads, but
+  stopped 70% into that pass with `DRT-1231` (a scan enable pin of heap 1's
+  queue, on a net that had kept its wires, without an access point); see
+  `runs/r19_one_go_release.rst`. The threshold-voltage stage, which changes
+  no wire, closed every timing miss of r17 and r19.
 - The router's memory (see Known weaknesses).
 
 Known weaknesses:
 
 - The func and capture checks time the shift links (Q to SI), because the
   scan flop's check arc on SI has no condition that case analysis removes.
-  Hold repair pads them in every mode: 4,870 of r17's 6,795 hold buffers end
+  Hold repair pads them in every mode: 4,868 of r19's 6,790 hold buffers end
   on an SI pin.
-- Hold slack is thin: +2.1 ps at FF in every mode on r17 (a Q to SI link
-  from heap 0 into the suppressor), under the 4 to 6 ps by which a block's hold can read
-  worse in flat timing at the top.
-- Setup slack is thin: +4.5 ps at SS in func on r17, reached by the
-  threshold-voltage stage from -45.2 ps on the routed wires.
-- The router's memory: r17's detailed route peaked at 40.7 GB of the
-  machine's 48 GB at ten threads (r13: 40.2 GB, r15: 40.4 GB). The memory
-  grows with the share of the die that the first iteration has walked, not
-  with the number of nets routed: the ECO stage's route of 284 nets at four
-  threads reached 37.8 GB 30% into its first iteration. Limiting glibc's
-  allocator to two arenas (`MALLOC_ARENA_MAX=2`) did not change that
-  (15 GB at 10% of the first iteration at four threads, on r16's
-  database). No cause inside the router has been found; a second routing
-  run cannot share the machine.
-- `make clock-report` stops at its first failing report (func at SS), so
-  `make signoff` wrote no capture report and no fast shift report for r17;
-  they were run by hand afterwards (capture at SS: 73.5 ps in group 2, the
-  others pass; see `runs/r17_one_go_release.rst`).
+- Hold slack is thin: +3.4 ps at FF in every mode on r19 (a Q to SI link
+  inside the suppressor) and +3.0 ps at SS in capture (from `scan_in[6]`),
+  under the 4 to 6 ps by which a block's hold can read worse in flat timing
+  at the top.
+- Setup slack is thin: +9.1 ps at SS in func on r19, reached by the
+  threshold-voltage stage from -47.6 ps on the routed wires.
+- Register skew in clock group 2 is 49.9 ps at SS against the project's
+  50 ps on r19: the detailed routes added 5.7 ps to the 44.2 ps of the final
+  global routes. The other groups stay within 43.2 ps.
+- The router's memory: r19's detailed route peaked at 40.7 GB of the
+  machine's 48 GB at ten threads (r17: 40.7 GB, r13: 40.2 GB), so a second
+  routing run cannot share the machine. A heap profile of the first
+  iteration (jemalloc's profiler, r17's route input, four threads) found
+  the cause: live memory grew from 3.8 GiB at the start of the iteration to
+  19.1 GiB at 20% of it, of which 14.0 GiB in the routing workers' DRC
+  engines (pin polygons, their edges and corners) and 2.7 GiB in their maze
+  grids, while the router's own design data stayed at 1.1 GiB. In the
+  router's source (OpenROAD's `FlexDR::optimizationFlow`, read, not run in
+  a debugger) a finished worker is freed only when its batch of up to 1,024
+  workers ends, and with the global
+  router's 430 x 307 gcells each of the first iteration's four checkerboard
+  groups (about 682 of 2,728 workers) is one batch, so a quarter of the
+  die's clips, each with its 2 um halo, is held at once. The allocator is
+  not the cause (glibc with two arenas or a fixed mmap threshold, and
+  jemalloc, give the same figures). A first iteration on clips of 14
+  gcells held 40% less at the same share (8.1 GB at 10%, 12.1 GB at 20%,
+  against 12.1 and 20.0 GB); the stock schedule cannot be given another
+  clip size, and a route run step by step with larger clips has not yet
+  been run to its end or signed off.
+- `make clock-report` stops at its first failing report, so on a failing
+  layout `make signoff` writes no report after it (r17's capture and fast
+  shift reports were run by hand; r19's reports all pass).
 - The box row's east end: the box macros' read data crosses the fourth box
   macro on M6, where global routing overflows first.
 - The bench compared box-port beats while `test_mode` was high, which failed
