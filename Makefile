@@ -116,8 +116,11 @@ ECO ?= vt
 # It reads the routed database, or with ECO=both the threshold-voltage
 # stage's database, so that it repairs only what that stage left.
 ECO_INPUT := $(if $(filter both,$(ECO)),eco_vt,route)
+# It runs in two parts: repair with incremental global routing
+# (flow/eco.tcl, eco_placed.odb), then detailed routing of the changed nets
+# (flow/eco_route.tcl through scripts/eco_route.sh, eco.odb).
 eco: $(subst _,-,$(ECO_INPUT))
-	$(call stage,eco,$(BUILD)/$(ECO_INPUT).odb flow/eco.tcl flow/clock_balance.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ECO_INPUT=$(ECO_INPUT),$(BUILD)/eco.odb,$(call run,eco,$(ECO_INPUT)))
+	$(call stage,eco,$(BUILD)/$(ECO_INPUT).odb flow/eco.tcl flow/eco_route.tcl scripts/eco_route.sh flow/clock_balance.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ECO_INPUT=$(ECO_INPUT),$(BUILD)/eco.odb,OUTPUT=eco_placed $(call run,eco,$(ECO_INPUT)) && BUILD_DIR=$(BUILD) THREADS=$(THREADS) scripts/eco_route.sh)
 
 # Timing ECO by threshold-voltage swap: no placement or routing change
 eco-vt: route

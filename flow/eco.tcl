@@ -1,4 +1,8 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database: repair and incremental global route
+# This part repairs on the extracted wires, legalizes only the new and
+# resized cells, destroys the wires of the nets on them and gives those nets
+# new guides by incremental global routing. It writes eco_placed.odb;
+# flow/eco_route.tcl routes those nets in detail (scripts/eco_route.sh).
 
 set reports $build/reports
 file mkdir $reports
@@ -49,11 +53,10 @@ proc electrical_misses {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Clock leaf buffers far from their registers
-# The tree stage moves leaf buffers that stand more than 15 um from the
-# centre of their registers back onto them before each legalization
-# (pull_far_leaves in flow/clock_balance.tcl gives the reason); any left on
-# the routed database are moved here, and their nets routed again.
+# Clock nets are not repaired
+# The tree and its balance are fixed at the tree and global routing stages;
+# a repair here would move arrivals that those stages balanced. Far leaf
+# buffers are reported, not moved.
 source flow/clock_balance.tcl
 set far [pull_far_leaves eco 15.0 0]
 
@@ -64,8 +67,9 @@ puts [format "eco: %s before, extracted: setup WNS %.1f ps, hold WNS %.1f ps, %d
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/eco_${mode}_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/eco_${mode}_hold_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_${mode}_electrical_before.rpt
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $caps == 0 && $far == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $caps == 0} {
   puts "eco: nothing to repair"
+  close [open $build/eco_nets.txt w]
   return
 }
 
@@ -80,9 +84,16 @@ foreach inst [$block getInsts] {
 # Global routing starts in incremental mode from the routes in the database,
 # so that only the nets that the repair touches get new guides. Clock nets
 # are left alone, since repair_timing works on data paths only.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+puts "eco: [llength $clock_nets] clock nets set dont-touch for the repair"
 remove_fillers
 global_route -start_incremental
-pull_far_leaves eco 15.0
 # The repair keeps a margin, since the nets that it buffers are timed on
 # global-route estimates until they are routed, and those fell short of the
 # routed slew by a third on r14's scan enable nets.
@@ -100,6 +111,10 @@ lassign [slacks] setup hold
 lassign [electrical_misses] slews caps
 puts [format "eco: %s after repair: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance misses" \
   $mode $setup $hold $slews $caps]
+
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # Legalize only the new and resized cells
 set locked {}
@@ -152,20 +167,14 @@ puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to ro
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_${mode}_congestion.rpt
 global_connect
 
-# Keep guides only on the nets to route again
-# The routed database holds a guide for every net, and the detailed router
-# routes every net that has one: on r12 it laid new wires over all the
-# existing ones (1.5 million violations 40% into its first iteration, 46 GB).
-# A net without a guide keeps its wires as they are.
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [llength [$net getGuides]] == 0} continue
-  $net clearGuides
-  incr cleared
-}
-puts "eco: guides cleared on $cleared unchanged nets, kept on [dict size $touched]"
+# Keep the guides of the unchanged nets
+# The routed database holds a guide for every net. The detailed router's
+# incremental pass (flow/eco_route.tcl) keeps the wires of every net that
+# still has them and routes only the others along their guides. Clearing
+# the unchanged nets' guides, as this stage did before, left r14's trial at
+# 1,270 violations 30% into the first iteration.
 
-# Fill the rows again and route the changed nets
+# Fill the rows again
 set fillers {}
 foreach vt {R L SL} {
   foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -175,15 +184,11 @@ foreach vt {R L SL} {
 filler_placement $fillers
 check_placement -verbose
 global_connect
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/eco_${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1
-set violations 0
-if {[file exists $reports/eco_${mode}_drc.rpt]} {
-  set channel [open $reports/eco_${mode}_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+
+# List the nets to route for the route part
+set channel [open $build/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $channel $name
 }
-puts "eco: $violations violations left by the router"
-if {$violations > 0} {
-  error "eco: the router left $violations violations"
-}
+close $channel
+puts "eco: wrote $build/eco_nets.txt"

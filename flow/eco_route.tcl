@@ -1,0 +1,101 @@
+# Timing ECO on the routed database: detailed routing of the changed nets
+# It reads eco_placed.odb from flow/eco.tcl, where only the nets on new,
+# resized or moved cells have lost their wires, and routes those nets in
+# detail while every other net keeps its wires.
+
+set reports $build/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Read the nets that the repair part changed
+set channel [open $build/eco_nets.txt]
+set changed [split [string trim [read $channel]] \n]
+close $channel
+if {[llength $changed] == 0} {
+  puts "eco_route: no net changed, the database passes on as it is"
+  return
+}
+
+# Destroy the wires of the nets on which an earlier attempt found a pin
+# without an access point
+# In its incremental mode the router takes a net that kept its wires as it
+# is, and stops with DRT-1231 where such a net has a pin whose access points
+# all lie outside the clip that holds its wires. A probe on r17's routed
+# database stopped so 70% into the pass, on a scan enable pin of heap 1's
+# queue whose net had not been touched. scripts/eco_route.sh adds each such
+# net to eco_reroute.txt and runs this part again; here the net loses its
+# wires and is routed like the changed ones.
+set extra {}
+if {[file exists $build/eco_reroute.txt]} {
+  set channel [open $build/eco_reroute.txt]
+  set extra [split [string trim [read $channel]] \n]
+  close $channel
+}
+foreach name $extra {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: no net $name in the database"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco_route: [llength $changed] changed nets, [llength $extra] more nets to route from earlier attempts, $unrouted nets without wires"
+
+# Route step by step
+# The stock schedule creates every worker of the die in its first
+# iterations, even where no net is to be routed, and each worker holds its
+# clip's pin shapes until its batch of up to 1,024 ends: a full route's
+# memory (r14's trial: 37.8 GB 30% into the first iteration). One pass in
+# the incremental mode on clips of 21 gcells (a ninth of the workers)
+# routes the nets without wires along their guides; the stock repair
+# iterations 3 to 16 follow, in which only clips with violations are routed.
+# Costs are the stock ones (shape 8, marker 32).
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -single_step_dr -output_drc $reports/eco_route_drc.rpt -verbose 1
+set shape 8
+set marker 32
+puts "eco_route: incremental pass on clips of 21 gcells"
+if {[catch {drt::step_dr 21 0 3 $shape 0 $shape 0.95 3 1} message]} {
+  # Name the net of a pin without access point for the next attempt
+  if {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set channel [open $build/eco_reroute.txt a]
+      puts $channel [[$iterm getNet] getName]
+      close $channel
+      puts "eco_route: DRT-1231 on $inst_name/$pin_name, net [[$iterm getNet] getName] added to $build/eco_reroute.txt"
+    }
+  }
+  error "eco_route: the incremental pass stopped: $message"
+}
+set steps {
+  {7  0 8 1 1 2} {7 -1 8 1 1 2} {7 -2 8 1 1 2} {7 -3 8 1 1 2} {7 -4 8 1 1 2}
+  {7 -5 8 1 1 2} {7 -6 8 1 1 2} {7  0 8 2 1 3} {7 -1 8 2 1 3} {7 -2 8 2 1 3}
+  {7 -3 8 2 1 3} {7 -4 8 2 1 3} {7 -5 8 2 1 4} {7 -6 8 2 1 4}
+}
+set iteration 3
+foreach step $steps {
+  set drvs [drt::detailed_route_num_drvs]
+  puts "eco_route: $drvs violations before iteration $iteration"
+  if {$drvs == 0} break
+  lassign $step size offset maze drc_factor marker_factor fixed_factor
+  drt::step_dr $size $offset $maze [expr {$drc_factor * $shape}] [expr {$marker_factor * $marker}] \
+    [expr {$fixed_factor * $shape}] 0.95 0 0
+  incr iteration
+}
+drt::step_end
+set violations [drt::detailed_route_num_drvs]
+puts "eco_route: $violations violations left by the router"
+if {$violations > 0} {
+  error "eco_route: the router left $violations violations"
+}
