@@ -9,33 +9,36 @@ tracker as one score-ordered list on a 128-bit AXI4-Stream. Configuration is
 on APB. The block is flat, in ASAP7 at 1.0 GHz, with eleven SRAM macros, full
 scan on four shift-clock groups, and clock gating.
 
-![Layout of run r19](doc/images/layout.svg)
+![Layout of run r20](doc/images/layout.svg)
 
-The final layout of run r19, drawn by `scripts/layout_svg.py` (the script
-that `make layout-picture` runs) from its final DEF: standard cells in 2 um
+The final layout of run r20 (identical, file for file, to the picture of
+run r19), drawn by `scripts/layout_svg.py` (the script that `make
+layout-picture` runs) from its final DEF: standard cells in 2 um
 tiles coloured by unit, the SRAM macros by name, the keep-out for the
 thermal sensor and process monitor, the soft placement blockage over the
 heap RAM channel, and the pin groups on their edges.
 
-**Release 1.2: `signoff run --release` ends SIGNOFF PASS** on run r19, the
+**Release 1.2: `signoff run --release` ends SIGNOFF PASS** on run r20, the
 layout that `make signoff` builds in one go from a clean checkout of commit
-29df47e (ten threads; layout through GDS 2 h 54 min). The release run
-(`--out build/signoff/release19`) passed 31 checks, with frozen, antenna and
-levels not applicable: setup and hold are met in func, shift and capture at
-SS, TT and FF, with no slew, capacitance or clock-slew miss and every goal
-met. The one-go run passed the 8 of its 9 steps that ended, the project's
-own clock report among them: register skew inside every clock group is at
-most 49.9 ps at SS against 50 ps (group 2, by 0.1 ps; see Known
-weaknesses). The machine was shut down during the ninth step, the hand-off
-views, and r19's build did not survive the shutdown. Release 1.2
-supersedes Release 1.1 (run r17, commit aea0676), whose layout missed that
-target in group 2 (73.5 ps). The flow files that build the layout have not
-changed since 29df47e. The table gives each target against the figure of
-run r19; timing comes from sign-off's own extraction at each corner, and
-every figure that involves the SRAMs rests on their typical-only views and
-is an estimate.
+29df47e. r20 passed all 9 steps of the one-go run in 18,451 s at ten
+threads (layout through GDS 12,753 s), the project's own clock report
+among them: register skew inside every clock group is at most 49.9 ps at
+SS against 50 ps (group 2, by 0.1 ps; see Known weaknesses). The release
+run (`--out build/signoff/release20`) passed 31 checks, with frozen,
+antenna and levels not applicable: setup and hold are met in func, shift
+and capture at SS, TT and FF, with no slew, capacitance or clock-slew miss
+and every goal met. r20 repeats run r19, the same command on the same
+commit, whose build was lost in a machine shutdown during its views step
+after its own release run had passed; every stage input and every figure
+that both runs report are equal. Release 1.2 supersedes Release 1.1 (run
+r17, commit aea0676), whose layout missed the skew target in group 2
+(73.5 ps). The flow files that build the layout have not changed since
+29df47e. The table gives each target against the figure of run r20;
+timing comes from sign-off's own extraction at each corner, and every
+figure that involves the SRAMs rests on their typical-only views and is an
+estimate.
 
-| Target | Limit | Measured on r19 | Source |
+| Target | Limit | Measured on r20 | Source |
 |---|---|---|---|
 | Clock, func setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | SS: WNS +9.1 ps (before the Vt ECO -47.6 ps on the stage's own extraction); TT +131.2 ps; FF +180.8 ps | release run |
 | Hold, func | SS, TT and FF, 8 ps uncertainty | +6.6 ps SS, +11.6 ps TT, +3.4 ps FF | release run |
@@ -103,7 +106,7 @@ stages can also be run one by one:
 | `make hold-shift`, `make hold-capture` | hold repair in the test modes on the global routes |
 | `make route` | detailed route on M2 to M7 with decap and filler fill |
 | `make eco-vt`, `make final` | the threshold-voltage ECO stage, the default (`ECO=vt`) (`flow/eco_vt.tcl`: cells of the failing setup paths swapped to SLVT; where that is not enough, the launching RAM's clock buffer one flavour faster and the capturing leaf's delay buffer one flavour slower; then the cells of the failing hold paths one flavour slower; on the extracted wires, no placement or routing change), then the final database and netlist from it; r17's closing database was made this way |
-| `make eco`, `make final ECO=1` | the incremental ECO stage (`flow/eco.tcl`: slew and timing repair on the extracted wires, far clock leaves moved, incremental routing of the changed nets); `ECO=both` runs it after the threshold-voltage stage; it has not yet written a routed database (see Status); `ECO=0` takes the final database straight from routing |
+| `make eco`, `make final ECO=1` | the incremental ECO stage in two parts: `flow/eco.tcl` repairs slew and timing on the extracted wires with the clock nets dont-touch, legalizes only the new and resized cells and gives the changed nets new guides by incremental global routing (`eco_placed.odb`); `flow/eco_route.tcl`, run by `scripts/eco_route.sh`, routes only those nets, in one incremental pass on clips of 21 gcells and the stock repair iterations, and runs again with a net's wires destroyed where the router stops on a pin without access point (`DRT-1231`); `ECO=both` runs it after the threshold-voltage stage; `ECO=0` takes the final database straight from routing; see Open for its state |
 | `make gds` | GDS streamed out with the kit's cell layouts |
 | `make views` | hand-off views in `build/flow/views/`: GDS, LEF, Liberty per mode and corner, SPEF per corner, SDC per mode, netlists with and without physical cells, chain definition, IR maps; `scripts/check_views.py` fails on a missing or empty one |
 | `make layout-picture` | the layout picture of this page, `doc/images/layout.svg` |
@@ -140,8 +143,10 @@ seen to fail on a bad input:
 
 ## Status
 
-Records: `runs/r19_one_go_release.rst` for r19, the released layout, with
-the router memory and incremental routing probes of the same session;
+Records: `runs/r20_one_go_repeat.rst` for r20, the released layout, with
+the ECO stage's route trial; `runs/r19_one_go_release.rst` for r19, of
+which r20 is a repeat, with the router memory and incremental routing
+probes;
 `runs/r17_one_go_release.rst` for r17 (Release 1.1) and the global routing
 trials r18 and r18c; `runs/r13_leaves_and_release_run.rst`,
 `runs/r14_gate_clusters_and_detours.rst` and
@@ -149,8 +154,9 @@ trials r18 and r18c; `runs/r13_leaves_and_release_run.rst`,
 runs in `runs/`); the stage figures in `runs/runs.csv`; and sign-off's own
 figures in `runs/signoff.csv`, written by `signoff run --record` on r17's
 build (`--out build/signoff/record17`: SIGNOFF PASS, 30 passed, the record
-itself not compared in a run that writes it); the record run on r19's build
-was cut off by the same shutdown.
+itself not compared in a run that writes it). The record run on r19's
+build was cut off by the shutdown, and none was made on r20's build; the
+release run's record check compared r20 with r17's figures and passed.
 
 Closed:
 
@@ -162,19 +168,21 @@ Closed:
 - The testbench passes under `signoff` on the RTL (eleven runs, 19 of 19
   items), coverage 1,907 of 1,907 lines and 1,136 of 1,136 branches, mutants
   29 of 30 and 20 of 20 in control logic; these run in CI.
-- `make signoff` in one go from a clean checkout (r19, commit 29df47e):
-  8 of 9 steps passed at ten threads (the ninth, the hand-off views, was
-  cut off by a machine shutdown); its sign-off command ended SIGNOFF PASS (30
-  passed; the lock is not compared in a clone), and `signoff run --release`
-  from the main checkout on the same build ended SIGNOFF PASS with 31
-  passed, `signoff/pending` empty. Its stages repeat exactly: placement,
-  chains and tree database are identical byte for byte to those of r17 (and
-  so of r15 and r16) from the same inputs.
-- The layout on the locked outline (r19): 245.38 x 175.23 um, 42,997 um2
+- `make signoff` in one go from a clean checkout (r20, commit 29df47e):
+  9 of 9 steps passed in 18,451 s at ten threads; its sign-off command
+  ended SIGNOFF PASS (30 passed; the lock is not compared in a clone), and
+  `signoff run --release` from the main checkout on the same build ended
+  SIGNOFF PASS with 31 passed, `signoff/pending` empty. Its stages repeat:
+  r20 ran on a replaced machine with the input hashes of r19 at every
+  stage and gave r19's figures at every stage, the same final layout
+  picture and the same IR maps; r19's placement, chains and tree database
+  had been identical byte for byte to those of r17 (and so of r15 and r16).
+- The layout on the locked outline (r20): 245.38 x 175.23 um, 42,997 um2
   against at most 43,460 um2, 55.1% utilization; detailed routing with no
-  violation (1 h 35 min at ten threads, peak 40.7 GB).
+  violation (1 h 46 min at ten threads, peak 41,254 MB as the router prints
+  it; r19: 1 h 35 min on the machine before).
 - Register skew inside each clock group at most 50 ps at SS in every mode
-  (r19: 37.6, 39.4, 49.9 and 38.4 ps in func; r17: 73.5 ps in group 2, r13:
+  (r20, as r19: 37.6, 39.4, 49.9 and 38.4 ps in func; r17: 73.5 ps in group 2, r13:
   85.8 and 112.5 ps in groups 2 and 3). The cause of r17's miss was one gate
   net of heap 3's queue that crosses heap 3's box RAM: its global route went
   round the macro's north end, so ten registers arrived late, while the
@@ -203,11 +211,14 @@ Closed:
   slower), with no wire changed.
 - Hold padding: 6,790 hold buffers after the test-mode stages (4,868 on
   shift links, 204 on macro inputs, 1,718 functional), against 7,839 on r12.
-- Hand-off views (`make views`, 28 views; its check passed on r17, and
-  r19's views step did not end) and IR maps of both modes with
-  their pictures, from r19; integration notes in `doc/integration.rst` with
-  r19's figures.
+- Hand-off views (`make views`, 28 views, its check passed in the one-go
+  run) and IR maps of both modes with their pictures, from r20;
+  integration notes in `doc/integration.rst` with r19's figures, which r20
+  repeats.
 - CI within 20 minutes: the landing CI of commit 29df47e passed in 686 s;
+  on the replaced machine a clean clone of commit 84d4fec passed 10 of 10
+  in 1,774 s with four cores beside r20's detailed route (not re-measured
+  idle there);
   a clean clone of commit c8976a1 passed 10 of 10 in 855 s at the default
   eight cores on an idle machine, and a clean clone of commit 4e0e420 10 of
   10 in 868 s on an idle machine; under load a clean
@@ -216,38 +227,42 @@ Closed:
 
 Open:
 
-- The incremental ECO stage has not written a routed database. On r14's
-  Vt-stage database (`ECO=both`, which runs it after the threshold-voltage
-  stage) its repair closed all 45 slew misses with 70 buffers, but its
-  detailed route of 284 nets stood at 1,270 violations and 37.8 GB 30% into
-  the first iteration and was stopped. The router keeps the wires of every
-  net that still has them and routes only the others in its first three
-  iterations (its incremental mode), yet it walks the whole die doing so,
-  with a full route's memory. A probe on r17's routed database (wires of 200
-  signal nets destroyed, the router run step by step with its incremental
-  pass on clips of 21 gcells) stood at 15.9 GB at four threads, but
-  stopped 70% into that pass with `DRT-1231` (a scan enable pin of heap 1's
-  queue, on a net that had kept its wires, without an access point); see
-  `runs/r19_one_go_release.rst`. The threshold-voltage stage, which changes
-  no wire, closed every timing miss of r17 and r19.
+- The incremental ECO stage has not yet written a routed database. It now
+  runs in two parts (see `make eco` above). On r20's routed database (the
+  threshold-voltage stage's input) its repair part took setup from -47.6
+  to +6.7 ps and hold from -3.0 to +8.0 ps on its own extraction with 13
+  cells new, resized or moved and 34 nets to route again. Its route part's
+  incremental pass routed them at four threads in 21 min 43 s at a peak of
+  16,015 MB, against a full route's 41,254 MB, and left 437 violations
+  for the repair iterations, which were still running when this was written
+  (see `runs/r20_one_go_repeat.rst`). The
+  first attempt had been ended by the kernel's OOM killer while two
+  sign-off runs shared the machine. Earlier: r14's trial, with the
+  unchanged nets' guides cleared, stood at 1,270 violations and 37.8 GB 30%
+  into the first iteration; a probe on r17's routed database stopped with
+  `DRT-1231`, which the route part is written to handle (by a rerun with
+  that net's wires destroyed; not yet exercised, since r20's trial met no
+  such stop). The threshold-voltage
+  stage, which changes no wire, closed every timing miss of r17, r19 and
+  r20.
 - The router's memory (see Known weaknesses).
 
 Known weaknesses:
 
 - The func and capture checks time the shift links (Q to SI), because the
   scan flop's check arc on SI has no condition that case analysis removes.
-  Hold repair pads them in every mode: 4,868 of r19's 6,790 hold buffers end
+  Hold repair pads them in every mode: 4,868 of r20's 6,790 hold buffers end
   on an SI pin.
-- Hold slack is thin: +3.4 ps at FF in every mode on r19 (a Q to SI link
+- Hold slack is thin: +3.4 ps at FF in every mode on r20 (a Q to SI link
   inside the suppressor) and +3.0 ps at SS in capture (from `scan_in[6]`),
   under the 4 to 6 ps by which a block's hold can read worse in flat timing
   at the top.
-- Setup slack is thin: +9.1 ps at SS in func on r19, reached by the
+- Setup slack is thin: +9.1 ps at SS in func on r20, reached by the
   threshold-voltage stage from -47.6 ps on the routed wires.
 - Register skew in clock group 2 is 49.9 ps at SS against the project's
-  50 ps on r19: the detailed routes added 5.7 ps to the 44.2 ps of the final
+  50 ps on r20 (and r19): the detailed routes added 5.7 ps to the 44.2 ps of the final
   global routes. The other groups stay within 43.2 ps.
-- The router's memory: r19's detailed route peaked at 40.7 GB of the
+- The router's memory: r20's detailed route peaked at 41,254 MB (r19: 40.7 GB) of the
   machine's 48 GB at ten threads (r17: 40.7 GB, r13: 40.2 GB), so a second
   routing run cannot share the machine. A heap profile of the first
   iteration (jemalloc's profiler, r17's route input, four threads) found
@@ -269,7 +284,7 @@ Known weaknesses:
   been run to its end or signed off.
 - `make clock-report` stops at its first failing report, so on a failing
   layout `make signoff` writes no report after it (r17's capture and fast
-  shift reports were run by hand; r19's reports all pass).
+  shift reports were run by hand; r19's and r20's reports all pass).
 - The box row's east end: the box macros' read data crosses the fourth box
   macro on M6, where global routing overflows first.
 - The bench compared box-port beats while `test_mode` was high, which failed
