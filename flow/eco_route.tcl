@@ -19,26 +19,37 @@ if {[llength $changed] == 0} {
 # Destroy the wires of the nets on which an earlier attempt found a pin
 # without an access point
 # In its incremental mode the router takes a net that kept its wires as it
-# is, and stops with DRT-1231 where such a net has a pin whose access points
-# all lie outside the clip that holds its wires. A probe on r17's routed
-# database stopped so 70% into the pass, on a scan enable pin of heap 1's
-# queue whose net had not been touched. scripts/eco_route.sh adds each such
-# net to eco_reroute.txt and runs this part again; here the net loses its
-# wires and is routed like the changed ones.
+# is, and stops with DRT-1231 where such a net has a pin without an access
+# point in a clip that holds its wires. A probe on r17's routed database
+# stopped so 70% into the pass, and r20's trial in the first repair
+# iteration, each on scan enable pins whose nets had not been touched.
+# scripts/eco_route.sh writes each such pin, as the router names it, to
+# eco_reroute_pins.txt and runs this part again; here the pin's net loses
+# its wires and is routed like the changed ones.
 set extra {}
-if {[file exists $build/eco_reroute.txt]} {
-  set channel [open $build/eco_reroute.txt]
-  set extra [split [string trim [read $channel]] \n]
+if {[file exists $build/eco_reroute_pins.txt]} {
+  set channel [open $build/eco_reroute_pins.txt]
+  set pins [split [string trim [read $channel]] \n]
   close $channel
-}
-foreach name $extra {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_route: no net $name in the database"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach pin $pins {
+    if {$pin eq ""} continue
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for the pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: no net on the pin $pin"
+    }
+    set net [$iterm getNet]
+    if {[lsearch -exact $extra [$net getName]] < 0} {
+      lappend extra [$net getName]
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 set unrouted 0
@@ -49,7 +60,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "eco_route: [llength $changed] changed nets, [llength $extra] more nets to route from earlier attempts, $unrouted nets without wires"
+puts "eco_route: [llength $changed] changed nets, [llength $extra] more nets to route from earlier attempts ([join $extra {, }]), $unrouted nets without wires"
 
 # Route step by step
 # The stock schedule creates every worker of the die in its first
@@ -64,20 +75,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -single_step_dr -output_drc $reports/eco_route_drc.rpt -verbose 1
 set shape 8
 set marker 32
-puts "eco_route: incremental pass on clips of 21 gcells"
-if {[catch {drt::step_dr 21 0 3 $shape 0 $shape 0.95 3 1} message]} {
-  # Name the net of a pin without access point for the next attempt
-  if {[regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL" && [$iterm getNet] ne "NULL"} {
-      set channel [open $build/eco_reroute.txt a]
-      puts $channel [[$iterm getNet] getName]
-      close $channel
-      puts "eco_route: DRT-1231 on $inst_name/$pin_name, net [[$iterm getNet] getName] added to $build/eco_reroute.txt"
-    }
-  }
-  error "eco_route: the incremental pass stopped: $message"
+# Run one step of the router
+# A stop on a pin without an access point comes back to Tcl as the bare
+# message ID (r20's trial: "DRT-1231"); the pin's name is in the log, where
+# scripts/eco_route.sh reads it.
+proc route_step {args} {
+  puts "eco_route: step [join $args { }]"
+  drt::step_dr {*}$args
 }
+
+puts "eco_route: incremental pass on clips of 21 gcells"
+route_step 21 0 3 $shape 0 $shape 0.95 3 1
 set steps {
   {7  0 8 1 1 2} {7 -1 8 1 1 2} {7 -2 8 1 1 2} {7 -3 8 1 1 2} {7 -4 8 1 1 2}
   {7 -5 8 1 1 2} {7 -6 8 1 1 2} {7  0 8 2 1 3} {7 -1 8 2 1 3} {7 -2 8 2 1 3}
@@ -89,7 +97,7 @@ foreach step $steps {
   puts "eco_route: $drvs violations before iteration $iteration"
   if {$drvs == 0} break
   lassign $step size offset maze drc_factor marker_factor fixed_factor
-  drt::step_dr $size $offset $maze [expr {$drc_factor * $shape}] [expr {$marker_factor * $marker}] \
+  route_step $size $offset $maze [expr {$drc_factor * $shape}] [expr {$marker_factor * $marker}] \
     [expr {$fixed_factor * $shape}] 0.95 0 0
   incr iteration
 }

@@ -89,8 +89,9 @@ router's incremental mode on clips of 21 gcells, which keeps the wires of
 every net that has them and routes the others along their guides, then the
 stock repair iterations 3 to 16, which route only clips with violations.
 Where the router stops with ``DRT-1231`` on a net that kept its wires, the
-part names that net, and the script destroys its wires and runs again (at
-most six attempts).
+trial's version of the part meant to name that net, and the script to
+destroy its wires and run again (at most six attempts); see the end of this
+record for what changed after the trial.
 
 The trial ran on r20's ``route.odb`` (the threshold-voltage stage's input),
 by hand at four threads with the stage's own commands, in a clone of its
@@ -125,4 +126,34 @@ The incremental pass then routed the 34 nets without stopping::
 at a peak of 16,015 MB against the full route's 41,254 MB, and with no
 ``DRT-1231``. The 437 violations are those of the changed nets against
 their neighbours' kept wires, left to the stock repair iterations. The
-first of them stood at 10% after 2 min 48 s. ECO_END
+first of them (iteration 3 of the stock schedule, clips of 7 gcells,
+ripping up only near violations) then met the stop that the route part is
+written for, on a pin of a net that had kept its wires::
+
+   Completing 30% with 316 violations.
+   [ERROR DRT-1231] Pin g_heap\[1\].u_topk_heap/right_q\[4\]$_DFF_P_/SE does not have access point
+   Completing 40% with 316 violations.
+
+A second pin stopped the same iteration, and the session ended with
+``Error: run_stage.tcl, 26 DRT-1231``: the router hands Tcl only the
+message ID, so the part's catch, which read the pin from the message, and
+which wrapped only the incremental pass, could name neither, and the script
+failed the stage, as it must::
+
+   [ERROR DRT-1231] Pin u_suppressor/g_box\[1\].box_q\[106\]$_DFF_P_/SE does not have access point
+   eco_route.sh: FAIL, attempt 1 stopped without naming a net to route again
+
+Both pins are scan enable pins whose nets are leaves of the placement
+stage's scan enable tree (``tc_scan_en_leaf_140_net`` and
+``tc_scan_en_leaf_226_net``, 33 pins each, wires kept), as read from
+``eco_placed.odb`` by a short OpenROAD session. r17's probe had stopped on
+a scan enable pin too. Why these pins have no access point in a clip that
+holds their nets' wires has not been traced.
+
+Changed since: ``scripts/eco_route.sh`` now reads every ``DRT-1231`` pin
+from the attempt's log into ``eco_reroute_pins.txt``, and
+``flow/eco_route.tcl`` destroys the wires of those pins' nets before the
+next attempt (the name lookup was tried on the two pins above, in that
+short session). The rerun, about 15 minutes of setup and 22 of incremental
+pass before the repair iterations, was not made; the ECO
+stage has still not written a routed database.

@@ -234,15 +234,16 @@ Open:
   cells new, resized or moved and 34 nets to route again. Its route part's
   incremental pass routed them at four threads in 21 min 43 s at a peak of
   16,015 MB, against a full route's 41,254 MB, and left 437 violations
-  for the repair iterations, which were still running when this was written
-  (see `runs/r20_one_go_repeat.rst`). The
-  first attempt had been ended by the kernel's OOM killer while two
-  sign-off runs shared the machine. Earlier: r14's trial, with the
+  for the repair iterations. The first repair iteration stopped with
+  `DRT-1231` on two scan enable pins whose nets had kept their wires (the
+  leaves `tc_scan_en_leaf_140_net` and `tc_scan_en_leaf_226_net`). The
+  route part now reads such pins from the router's log and reruns with
+  their nets' wires destroyed; that rerun has not been made (see
+  `runs/r20_one_go_repeat.rst`). An earlier attempt had been ended by the
+  kernel's OOM killer while two sign-off runs shared the machine. Earlier: r14's trial, with the
   unchanged nets' guides cleared, stood at 1,270 violations and 37.8 GB 30%
   into the first iteration; a probe on r17's routed database stopped with
-  `DRT-1231`, which the route part is written to handle (by a rerun with
-  that net's wires destroyed; not yet exercised, since r20's trial met no
-  such stop). The threshold-voltage
+  `DRT-1231`. The threshold-voltage
   stage, which changes no wire, closed every timing miss of r17, r19 and
   r20.
 - The router's memory (see Known weaknesses).
