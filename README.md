@@ -216,9 +216,9 @@ Closed:
   integration notes in `doc/integration.rst` with r19's figures, which r20
   repeats.
 - CI within 20 minutes: the landing CI of commit 29df47e passed in 686 s;
-  on the replaced machine a clean clone of commit 84d4fec passed 10 of 10
-  in 1,774 s with four cores beside r20's detailed route (not re-measured
-  idle there);
+  on the replaced machine a clean clone of commit e6074ca passed 10 of 10
+  in 858 s at the default eight cores on an idle machine, and one of commit
+  84d4fec in 1,774 s with four cores beside r20's detailed route;
   a clean clone of commit c8976a1 passed 10 of 10 in 855 s at the default
   eight cores on an idle machine, and a clean clone of commit 4e0e420 10 of
   10 in 868 s on an idle machine; under load a clean
