@@ -105,13 +105,18 @@ hold-shift: grt
 hold-capture: hold-shift
 	$(call stage,hold_capture,$(BUILD)/hold_shift.odb $(HOLD_INPUTS),$(STAGE_SETTINGS),$(BUILD)/hold_capture.odb,MODE=capture OUTPUT=hold_capture $(call run,hold,hold_shift,hold_capture))
 
-# The router's iterations are bounded by ROUTE_END_ITER, and its first three
-# iterations run on clips of ROUTE_FIRST_CLIP gcells (flow/route.tcl; 7 is
-# the stock schedule in one call).
+# The router's iterations are bounded by ROUTE_END_ITER (flow/route.tcl).
 ROUTE_END_ITER ?= 20
-ROUTE_FIRST_CLIP ?= 7
 route: hold-capture
-	$(call stage,route,$(BUILD)/hold_capture.odb flow/route.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_FIRST_CLIP=$(ROUTE_FIRST_CLIP),$(BUILD)/route.odb,ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_FIRST_CLIP=$(ROUTE_FIRST_CLIP) $(call run,route,hold_capture))
+	$(call stage,route,$(BUILD)/hold_capture.odb flow/route.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER),$(BUILD)/route.odb,ROUTE_END_ITER=$(ROUTE_END_ITER) $(call run,route,hold_capture))
+
+# Router memory probe: the detailed route step by step, with the first four
+# iterations on clips of ROUTE_FIRST_CLIP gcells (flow/route_steps.tcl).
+# It writes route_steps.odb beside route.odb; nothing downstream reads it.
+ROUTE_FIRST_CLIP ?= 14
+.PHONY: route-steps
+route-steps: hold-capture
+	$(call stage,route_steps,$(BUILD)/hold_capture.odb flow/route_steps.tcl $(STAGE_INPUTS),$(STAGE_SETTINGS) ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_FIRST_CLIP=$(ROUTE_FIRST_CLIP),$(BUILD)/route_steps.odb,ROUTE_END_ITER=$(ROUTE_END_ITER) ROUTE_FIRST_CLIP=$(ROUTE_FIRST_CLIP) OUTPUT=route_steps $(call run,route_steps,hold_capture))
 
 ECO ?= vt
 
