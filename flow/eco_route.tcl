@@ -66,11 +66,24 @@ puts "eco_route: [llength $changed] changed nets, [llength $extra] more nets to 
 # The stock schedule creates every worker of the die in its first
 # iterations, even where no net is to be routed, and each worker holds its
 # clip's pin shapes until its batch of up to 1,024 ends: a full route's
-# memory (r14's trial: 37.8 GB 30% into the first iteration). One pass in
-# the incremental mode on clips of 21 gcells (a ninth of the workers)
-# routes the nets without wires along their guides; the stock repair
-# iterations 3 to 16 follow, in which only clips with violations are routed.
-# Costs are the stock ones (shape 8, marker 32).
+# memory (r14's trial: 37.8 GB 30% into the first iteration). The router
+# also routes every clip in its iterations 0 and 1 whatever the violations
+# (OpenROAD's FlexDRWorker::initMarkers gives every worker one marker
+# there), and from iteration 1 on a clip's worker takes in every net with
+# wires in it. r20's trial ran its first repair iteration as iteration 1:
+# it walked the whole die, grew from 13.7 GB to 33.2 GB at four threads and
+# was ended by the kernel's OOM killer, and the trial before it stopped
+# there with DRT-1231 on scan enable pins far from any change. With at most
+# 100 violations the router repairs in DRC mode only around the violations
+# (its stubborn tiles flow), so the passes here are:
+#  - iteration 0: the incremental pass on clips of 21 gcells (a ninth of
+#    the workers), which takes in only the nets without wires and routes
+#    them along their guides, with eight rounds of rip-up inside each clip
+#    and the stock repair costs, so that it leaves few violations;
+#  - iteration 1: one repair pass in DRC mode on clips of 21 gcells, around
+#    the violations only if at most 100 are left, else over every clip;
+#  - iterations 2 and on: the stock repair iterations 3 to 16, in which only
+#    clips with violations are routed.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -single_step_dr -output_drc $reports/eco_route_drc.rpt -verbose 1
 set shape 8
@@ -85,13 +98,22 @@ proc route_step {args} {
 }
 
 puts "eco_route: incremental pass on clips of 21 gcells"
-route_step 21 0 3 $shape 0 $shape 0.95 3 1
+route_step 21 0 8 $shape $marker [expr {2 * $shape}] 0.95 3 1
+set drvs [drt::detailed_route_num_drvs]
+if {$drvs > 100} {
+  puts "eco_route: $drvs violations after the incremental pass, over the router's 100 for repair around violations only; iteration 1 routes every clip"
+} else {
+  puts "eco_route: $drvs violations after the incremental pass; iteration 1 repairs around them only"
+}
+if {$drvs > 0} {
+  route_step 21 -10 8 $shape $marker [expr {2 * $shape}] 0.95 0 0
+}
 set steps {
   {7  0 8 1 1 2} {7 -1 8 1 1 2} {7 -2 8 1 1 2} {7 -3 8 1 1 2} {7 -4 8 1 1 2}
   {7 -5 8 1 1 2} {7 -6 8 1 1 2} {7  0 8 2 1 3} {7 -1 8 2 1 3} {7 -2 8 2 1 3}
   {7 -3 8 2 1 3} {7 -4 8 2 1 3} {7 -5 8 2 1 4} {7 -6 8 2 1 4}
 }
-set iteration 3
+set iteration 2
 foreach step $steps {
   set drvs [drt::detailed_route_num_drvs]
   puts "eco_route: $drvs violations before iteration $iteration"
