@@ -59,3 +59,4 @@ r20,29df47e,cts,9.1,0.0,14.6,,,
 r20,29df47e,grt,-4.4,-4.4,10.0,0,,
 r20,29df47e,route,-47.6,,-3.0,,0,
 r20,29df47e,eco_vt,9.1,,3.4,,0,
+r21,bdee723,eco,6.7,,8.0,,0,

@@ -105,8 +105,9 @@ stages can also be run one by one:
 | `make grt` | global route, the trees balanced again on the routes, repair in func, a last round against late leaves on the final routes, and their register skew and detoured clock nets (`reports/grt_clock_detours.rpt`) |
 | `make hold-shift`, `make hold-capture` | hold repair in the test modes on the global routes |
 | `make route` | detailed route on M2 to M7 with decap and filler fill |
+| `make route-steps` | a probe of the router's memory, not part of `make signoff`: the detailed route step by step with its first four iterations on clips of `ROUTE_FIRST_CLIP` gcells (14 by default), written to `route_steps.odb`; see Known weaknesses |
 | `make eco-vt`, `make final` | the threshold-voltage ECO stage, the default (`ECO=vt`) (`flow/eco_vt.tcl`: cells of the failing setup paths swapped to SLVT; where that is not enough, the launching RAM's clock buffer one flavour faster and the capturing leaf's delay buffer one flavour slower; then the cells of the failing hold paths one flavour slower; on the extracted wires, no placement or routing change), then the final database and netlist from it; r17's closing database was made this way |
-| `make eco`, `make final ECO=1` | the incremental ECO stage in two parts: `flow/eco.tcl` repairs slew and timing on the extracted wires with the clock nets dont-touch, legalizes only the new and resized cells and gives the changed nets new guides by incremental global routing (`eco_placed.odb`); `flow/eco_route.tcl`, run by `scripts/eco_route.sh`, routes only those nets, in one incremental pass on clips of 21 gcells and the stock repair iterations, and runs again with a net's wires destroyed where the router stops on a pin without access point (`DRT-1231`); `ECO=both` runs it after the threshold-voltage stage; `ECO=0` takes the final database straight from routing; see Open for its state |
+| `make eco`, `make final ECO=1` | the incremental ECO stage in two parts: `flow/eco.tcl` repairs slew and timing on the extracted wires with the clock nets dont-touch, legalizes only the new and resized cells and gives the changed nets new guides by incremental global routing (`eco_placed.odb`); `flow/eco_route.tcl`, run by `scripts/eco_route.sh`, routes only those nets: one incremental pass on clips of 21 gcells, one repair pass on clips of 21 gcells (the router routes every clip in that iteration), then the stock repair iterations, which route only clips with violations; it runs again with a net's wires destroyed where the router stops on a pin without access point (`DRT-1231`); `ECO=both` runs it after the threshold-voltage stage; `ECO=0` takes the final database straight from routing; see Status for its state |
 | `make gds` | GDS streamed out with the kit's cell layouts |
 | `make views` | hand-off views in `build/flow/views/`: GDS, LEF, Liberty per mode and corner, SPEF per corner, SDC per mode, netlists with and without physical cells, chain definition, IR maps; `scripts/check_views.py` fails on a missing or empty one |
 | `make layout-picture` | the layout picture of this page, `doc/images/layout.svg` |
@@ -143,8 +144,10 @@ seen to fail on a bad input:
 
 ## Status
 
-Records: `runs/r20_one_go_repeat.rst` for r20, the released layout, with
-the ECO stage's route trial; `runs/r19_one_go_release.rst` for r19, of
+Records: `runs/r21_eco_route_and_router_memory.rst` for the ECO stage's
+clean route on r20's routed database and the router memory probe;
+`runs/r20_one_go_repeat.rst` for r20, the released layout, with the ECO
+stage's first route trial; `runs/r19_one_go_release.rst` for r19, of
 which r20 is a repeat, with the router memory and incremental routing
 probes;
 `runs/r17_one_go_release.rst` for r17 (Release 1.1) and the global routing
@@ -152,11 +155,9 @@ trials r18 and r18c; `runs/r13_leaves_and_release_run.rst`,
 `runs/r14_gate_clusters_and_detours.rst` and
 `runs/r15_test_control_trees.rst` for the runs before them (and the earlier
 runs in `runs/`); the stage figures in `runs/runs.csv`; and sign-off's own
-figures in `runs/signoff.csv`, written by `signoff run --record` on r17's
-build (`--out build/signoff/record17`: SIGNOFF PASS, 30 passed, the record
-itself not compared in a run that writes it). The record run on r19's
-build was cut off by the shutdown, and none was made on r20's build; the
-release run's record check compared r20 with r17's figures and passed.
+figures in `runs/signoff.csv`, written by `signoff run --record` on r20's
+build (`--out build/signoff/record20`: SIGNOFF PASS, 30 passed, the record
+itself not compared in a run that writes it).
 
 Closed:
 
@@ -227,25 +228,22 @@ Closed:
 
 Open:
 
-- The incremental ECO stage has not yet written a routed database. It now
-  runs in two parts (see `make eco` above). On r20's routed database (the
+- The incremental ECO stage (`make eco`, `ECO=1`) has routed clean but
+  has no sign-off result. On r20's routed database (the
   threshold-voltage stage's input) its repair part took setup from -47.6
-  to +6.7 ps and hold from -3.0 to +8.0 ps on its own extraction with 13
-  cells new, resized or moved and 34 nets to route again. Its route part's
-  incremental pass routed them at four threads in 21 min 43 s at a peak of
-  16,015 MB, against a full route's 41,254 MB, and left 437 violations
-  for the repair iterations. The first repair iteration stopped with
-  `DRT-1231` on two scan enable pins whose nets had kept their wires (the
-  leaves `tc_scan_en_leaf_140_net` and `tc_scan_en_leaf_226_net`). The
-  route part now reads such pins from the router's log and reruns with
-  their nets' wires destroyed; that rerun has not been made (see
-  `runs/r20_one_go_repeat.rst`). An earlier attempt had been ended by the
-  kernel's OOM killer while two sign-off runs shared the machine. Earlier: r14's trial, with the
-  unchanged nets' guides cleared, stood at 1,270 violations and 37.8 GB 30%
-  into the first iteration; a probe on r17's routed database stopped with
-  `DRT-1231`. The threshold-voltage
-  stage, which changes no wire, closed every timing miss of r17, r19 and
-  r20.
+  to +6.7 ps and hold from -3.0 to +8.0 ps on its own extraction, with 13
+  cells new, resized or moved and 34 nets to route again. Its route part
+  (commit bdee723) routed them with no violation in its first attempt at
+  four threads: 483 violations after the incremental pass, 8 after one
+  repair pass on clips of 21 gcells, 0 after the next iteration, at a peak
+  of 16,734 MB against a full route's 41,254 MB. `make gds ECO=1` of
+  commit bdee723 on r20's build gave the same placement, changed nets and
+  routed DEF byte for byte as the trial before it, and the project's final
+  check passed on that layout (55.1% utilization, 5.0% SLVT, scan check).
+  The sign-off run and the clock report on the ECO layout were cut off
+  before they wrote a result (see `runs/r21_eco_route_and_router_memory.rst`).
+  The threshold-voltage stage, which changes no wire, closed every timing
+  miss of r17, r19 and r20, and it makes the released layout.
 - The router's memory (see Known weaknesses).
 
 Known weaknesses:
@@ -281,8 +279,13 @@ Known weaknesses:
   jemalloc, give the same figures). A first iteration on clips of 14
   gcells held 40% less at the same share (8.1 GB at 10%, 12.1 GB at 20%,
   against 12.1 and 20.0 GB); the stock schedule cannot be given another
-  clip size, and a route run step by step with larger clips has not yet
-  been run to its end or signed off.
+  clip size. r21's route run step by step, with its first three
+  iterations on clips of 14 gcells, peaked at 24,812 MB through them
+  (r20: 41,254 MB) and left 5,949 violations (r20: 6,119), then reached
+  27,652 MB 40% into the first iteration on the stock clips, where it was
+  cut off. `make route-steps`, which puts that iteration on the larger
+  clips too, has not been run, so no route on larger clips has been run to
+  its end or signed off.
 - `make clock-report` stops at its first failing report, so on a failing
   layout `make signoff` writes no report after it (r17's capture and fast
   shift reports were run by hand; r19's and r20's reports all pass).
