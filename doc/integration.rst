@@ -66,8 +66,10 @@ Clocks
 | ``clk``       | 1.0 GHz         | a free-running core clock in func, held low in      |
 |               |                 | shift and capture                                   |
 +---------------+-----------------+-----------------------------------------------------+
-| ``pclk``      | 100 MHz         | the APB clock, asynchronous to ``clk``, held low in |
-|               |                 | shift and capture                                   |
+| ``pclk``      | 100 MHz         | the APB clock, asynchronous to ``clk``; in func it  |
+|               |                 | can be held low between accesses, but must run      |
+|               |                 | during a reset and until the reload after it is     |
+|               |                 | done; held low in shift and capture                 |
 +---------------+-----------------+-----------------------------------------------------+
 | ``scan_clk0`` | 250 MHz in test | group 0's shift clock, and the capture clock of     |
 |               |                 | every group, held low in func                       |
@@ -115,8 +117,8 @@ stream pins.
 |                            |                    | (``scan_in``) or last flop     |                      |
 |                            |                    | (``scan_out``)                 |                      |
 +----------------------------+--------------------+--------------------------------+----------------------+
-| ``rst_n``, ``presetn``     | bounded to one     | held high                      | held high, 1 ns,     |
-|                            | period of their    |                                | ``scan_clk0``        |
+| ``rst_n``, ``presetn``     | bounded to one     | held high                      | 1 ns, ``scan_clk0``  |
+|                            | period of their    |                                |                      |
 |                            | own clock          |                                |                      |
 +----------------------------+--------------------+--------------------------------+----------------------+
 
@@ -131,10 +133,18 @@ Resets
 each low for at least 40 ns with its clock running. Both assert
 asynchronously and release through two-flop synchronizers of their own domain.
 Their order is free, and either may be asserted alone at any time. After
-either reset ends, the block reloads its configuration into the core, so the
-first head-stream beat can wait about 10 ``pclk`` cycles until
-``s_axis_tready`` rises. In shift and capture, hold both resets high, because
-every reset output then follows its pin past the synchronizers.
+``rst_n`` ends, the block reloads its configuration into the core, and
+``s_axis_tready`` rises within 10 ``pclk`` cycles of the release of ``rst_n``,
+or of the later release when both resets were low.
+
+``rst_n`` is the stream reset (ARESETn) of both streams. Reset the head-stream
+source and the box-stream sink with it. When ``rst_n`` cuts a frame in MERGE,
+the box stream ends without ``m_axis_tlast``, and ``m_axis_tvalid`` falls at
+once.
+
+In test mode every reset output follows its pin past the synchronizers. In
+shift, hold both resets high. In capture, the tester may drive them
+synchronously to ``scan_clk0`` within the 1 ns budget.
 
 Test
 ----

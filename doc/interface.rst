@@ -18,10 +18,12 @@ Head stream
 - ``rst_n`` is high and its synchronizer has released.
 
 ``s_axis_tready`` falls at the edge that accepts the ``tlast`` beat and stays
-low until the next IDLE. A beat offered then waits, and it becomes the first
-beat of the next frame. The decoder takes two anchors a cycle. When a class
-queue is full, ``s_axis_tready`` falls until the heap catches up. Every heap
-takes one insertion per 16 cycles.
+low until the next IDLE. It rises at the second ``clk`` edge after the edge
+that accepts the box stream's ``m_axis_tlast`` beat, unless another condition
+above holds it low (a reload, a table access). A beat offered meanwhile waits,
+and it becomes the first beat of the next frame. The decoder takes two anchors
+a cycle. When a class queue is full, ``s_axis_tready`` falls until the heap
+catches up. Every heap takes one insertion per 16 cycles.
 
 Box stream
 ----------
@@ -40,18 +42,24 @@ APB
 ``apb_*`` is an APB3 slave on ``pclk``. Register writes to THRESH, TOPK and
 OVERLAP take effect in the APB register at once. The access then waits
 (``apb_pready`` low) while the block copies all three registers into the core
-copy, which takes under 12 ``pclk`` cycles, and ends with OKAY. A frame whose
-first beat comes after the access has ended uses the new values. A frame
-already running keeps the values that it sampled at its first beat.
+copy, and ends with OKAY. A frame whose first beat comes after the access has
+ended uses the new values. A frame already running keeps the values that it
+sampled at its first beat.
 
 Reads of THRESH, TOPK, OVERLAP, TAB_ADDR and TAB_DATA0 to 3 and of ID end
-without wait states. Reads of STATUS, FRAMES, DROPPED, KEPT, ENGINE_BUSY and
+without wait states, except one wait state when the setup phase begins at the
+first ``pclk`` edge after ``presetn`` is released. So do writes to TAB_ADDR and
+TAB_DATA0 to 3. Reads of STATUS, FRAMES, DROPPED, KEPT, ENGINE_BUSY and
 SUPPRESS_CYC wait while the block takes a snapshot from the core.
 
 A write of 1 to TAB_CMD writes TAB_DATA0 to 3 to the anchor table word
 TAB_ADDR, and a write of 2 reads that word into TAB_DATA0 to 3. The access
 waits until the core has served it. Any other value of TAB_CMD is ignored, with
 OKAY.
+
+An access that needs the core (configuration write, table access, status
+read) waits under 12 ``pclk`` cycles, or under 24 when the reload after a
+reset goes first.
 
 Requests that meet
 ------------------
@@ -112,18 +120,27 @@ where the reset takes effect.
   returns to IDLE, and the core copy of the configuration is marked not loaded.
   The anchor table keeps its contents. Once ``rst_n`` is released, the APB side
   sees the copy unloaded and reloads it from its registers, and
-  ``s_axis_tready`` rises when the reload is done. An APB access that waits on
-  the core while the core is in reset ends with ``apb_pslverr``. A
-  configuration write that ends so keeps its new value in the APB register, and
-  the reload carries it into the core. STATUS then reads 0x20 with OKAY, and
-  the other status registers read 0 with ``apb_pslverr``.
+  ``s_axis_tready`` rises when the reload is done, within 10 ``pclk`` cycles of
+  the release of ``rst_n``, or of the later release when both resets were low.
+  The APB side sees the core's reset, and its end, through a two-flop ``pclk``
+  synchronizer, up to three ``pclk`` edges late. An access that needs the core
+  and has not been answered while the APB side sees the reset is not served.
+  A STATUS read then ends with 0x20 and OKAY, and any other such access with
+  ``apb_pslverr``. A configuration write that ends so keeps its new value in
+  the APB register, and the reload carries it into the core.
 
 ``presetn`` alone
   The APB registers return to their reset values, and ``apb_pready`` is low.
   Once ``presetn`` is released, the block reloads the core copy with those
-  values before it serves any access. A running frame continues on its own
-  copy. A request in flight to the core is dropped, and the core lets its
-  acknowledge fall.
+  values before it serves any access that needs the core. The core copy stays
+  loaded, so ``presetn`` does not lower ``s_axis_tready``. A frame whose first
+  beat comes before the reload has ended uses the old core copy. A running
+  frame continues on its own copy. A request in flight to the core is
+  dropped, and the core lets its acknowledge fall.
 
 Both together
   Both of the above. The first frame after the release waits for the reload.
+
+A table write cut by either reset may or may not have written its word, and no
+other word changes. A table read that ends with ``apb_pslverr`` leaves
+TAB_DATA0 to 3 unchanged.

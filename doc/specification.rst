@@ -358,8 +358,8 @@ Dispatch
   even box first. An engine is free when it is neither busy nor holding a start
   registered at the previous edge. Otherwise the word and every younger word in
   flight are discarded, and the read address steps back to the discarded word,
-  so words are dispatched strictly in order. A re-read word's deadline counts
-  from its new read.
+  so words are dispatched strictly in order. The discarded word's new read is
+  registered at the discard edge, and its deadline counts from that read.
 
 Keep decision
   A raised flag suppresses the candidate at once, and every pair still in
@@ -379,7 +379,7 @@ An engine takes the frame's overlap limit ``lim`` (0 to 255, meaning lim/256),
 the candidate C, and one kept box K. Its flag is raised when the estimated 3D
 intersection over union of C and K exceeds lim/256. An engine whose pair starts
 (``start`` sampled) at edge E registers its flag and pulses ``done`` at edge E +
-19, and can take a new pair from edge E + 20.
+19. Its next pair can be dispatched at edge E + 20 and starts at E + 21.
 
 The bird's-eye intersection is measured on a lattice of 8 x 8 points placed at
 the cell centres of one box, A, and counted where they fall inside the other
@@ -423,8 +423,10 @@ frame with no kept box sends the empty record alone, with ``tlast``.
 Registers
 ---------
 
-APB3, 32-bit, in the ``pclk`` domain. Addresses not listed read 0 and ignore
-writes, with OKAY.
+APB3, 32-bit, in the ``pclk`` domain. The block decodes ``apb_paddr[11:2]``
+and ignores ``apb_paddr[1:0]``. Addresses not listed read 0 and ignore writes,
+with OKAY. Bits outside a register's fields read 0 and ignore writes. TAB_CMD
+reads 0, and writes to read-only registers are ignored, with OKAY.
 
 +--------+--------------+------+------------+------------------------------------------------+
 | Offset | Name         | Type | Reset      | Fields                                         |
@@ -465,6 +467,9 @@ writes, with OKAY.
 | 0x054  | TAB_CMD      | WO   |            | write 1: TAB_DATA to word TAB_ADDR;            |
 |        |              |      |            | write 2: word TAB_ADDR into TAB_DATA           |
 +--------+--------------+------+------------+------------------------------------------------+
+
+DROPPED, ENGINE_BUSY and SUPPRESS_CYC restart when a frame enters SUPPRESS and
+count that frame. KEPT takes its count when the frame enters MERGE.
 
 The crossing rules, the outcome of every access that meets a frame or a reset,
 and the reset lengths are given in ``doc/interface.rst``.

@@ -71,8 +71,11 @@ TT, +180.8 ps FF); hold +6.6, +11.6 and +3.4 ps in func; shift setup
 +1,404 ps, hold +9.3, +11.6 and +3.4 ps; capture setup +1,384 ps, hold
 +3.0, +10.8 and +3.4 ps; clock slew at most 23.2 ps; port-register skew
 36.4 ps; IR 0.802% at 84.46 mW (an estimate: typical-only SRAM views);
-wire 760,412 um. Its record check compared these with r17's figures in
-``runs/signoff.csv`` and passed 19 of 19; no record run was made on r20.
+wire 760,412 um. Its record check compared these with r17's figures, which
+``runs/signoff.csv`` then held, and passed 19 of 19. A record run on r20's
+build followed (``--out build/signoff/record20``: SIGNOFF PASS, 30 passed,
+commit 3b4a5c4), and ``runs/signoff.csv`` now holds r20's figures: setup
++9.1 ps, hold +3.0 ps, wire 760,412 um (see r21's record).
 
 ECO stage: route trial
 ----------------------

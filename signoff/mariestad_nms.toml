@@ -59,7 +59,8 @@ command = "scripts/reset_xcheck.sh rtl"
 says = "XCHECK FAIL"
 
 # Port budgets in the test modes
-# The tester drives and samples every port against scan_clk0 with 1 ns each way.
+# The tester drives and samples every port with 1 ns each way: in capture
+# against scan_clk0, in shift against the shift clock of the port's group.
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
@@ -141,9 +142,10 @@ from = ["u_config_sync.xrdata", "u_config_sync.xerr"]
 reason = "the answer to a request, held from before the acknowledge rises until the next request; the APB side takes it only on the synchronized acknowledge"
 
 # In test mode every reset output follows its pin, past the synchronizers, as
-# the specification's clocking section says; the capture constraints hold
-# rst_n and presetn released, and the tester keeps them steady through shift
-# and capture.
+# the specification's clocking section says. The shift constraints hold rst_n
+# and presetn released; the capture constraints time them as tester inputs, 0
+# to 1 ns against scan_clk0, so the tester drives them synchronously to the
+# capture clock.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
