@@ -46,11 +46,11 @@ copy, and ends with OKAY. A frame whose first beat comes after the access has
 ended uses the new values. A frame already running keeps the values that it
 sampled at its first beat.
 
-Reads of THRESH, TOPK, OVERLAP, TAB_ADDR and TAB_DATA0 to 3 and of ID end
-without wait states, except one wait state when the setup phase begins at the
-first ``pclk`` edge after ``presetn`` is released. So do writes to TAB_ADDR and
-TAB_DATA0 to 3. Reads of STATUS, FRAMES, DROPPED, KEPT, ENGINE_BUSY and
-SUPPRESS_CYC wait while the block takes a snapshot from the core.
+Reads of THRESH, TOPK, OVERLAP, TAB_ADDR, TAB_DATA0 to 3 and ID, and writes
+to TAB_ADDR and TAB_DATA0 to 3, end without wait states, except one wait state
+when the setup phase begins at the first ``pclk`` edge after ``presetn`` is
+released. Reads of STATUS, FRAMES, DROPPED, KEPT, ENGINE_BUSY and SUPPRESS_CYC
+wait while the block takes a snapshot from the core.
 
 A write of 1 to TAB_CMD writes TAB_DATA0 to 3 to the anchor table word
 TAB_ADDR, and a write of 2 reads that word into TAB_DATA0 to 3. The access
