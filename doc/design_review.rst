@@ -28,8 +28,8 @@ covers it. No requirement was eased.
 |       | 64x256 has only a stub.           |          | configuration.                           |                                           |
 +-------+-----------------------------------+----------+------------------------------------------+-------------------------------------------+
 | DR-5  | An ``rst_n`` pulse alone leaves   | high     | After either reset, a full reload of the | bench runs ``reset_core``,                |
-|       | the core copy at its defaults.    |          | core copy; ``s_axis_tready`` waits for   | ``reset_apb``, ``reset_both``             |
-|       |                                   |          | it.                                      |                                           |
+|       | the core copy at its defaults.    |          | core copy. After ``rst_n``,              | ``reset_apb``, ``reset_both``             |
+|       |                                   |          | ``s_axis_tready`` waits for it.          |                                           |
 +-------+-----------------------------------+----------+------------------------------------------+-------------------------------------------+
 | DR-6  | A one-beat frame ends INGEST      | high     | ``tlast`` travels down the decoder, and  | bench run ``edges``, case                 |
 |       | before its candidates reach the   |          | INGEST ends when it has left the router  | ``one beat``                              |

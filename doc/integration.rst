@@ -134,8 +134,8 @@ each low for at least 40 ns with its clock running. Both assert
 asynchronously and release through two-flop synchronizers of their own domain.
 Their order is free, and either may be asserted alone at any time. After
 ``rst_n`` ends, the block reloads its configuration into the core, and
-``s_axis_tready`` rises within 10 ``pclk`` cycles of the release of ``rst_n``,
-or of the later release when both resets were low.
+``s_axis_tready`` rises when the reload is done, within 10 ``pclk`` cycles of
+the last release of either reset before it.
 
 ``rst_n`` is the stream reset (ARESETn) of both streams. Reset the head-stream
 source and the box-stream sink with it. When ``rst_n`` cuts a frame in MERGE,

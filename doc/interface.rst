@@ -121,7 +121,9 @@ where the reset takes effect.
   The anchor table keeps its contents. Once ``rst_n`` is released, the APB side
   sees the copy unloaded and reloads it from its registers, and
   ``s_axis_tready`` rises when the reload is done, within 10 ``pclk`` cycles of
-  the release of ``rst_n``, or of the later release when both resets were low.
+  the last release of either reset before it. A ``presetn`` that begins after
+  the release of ``rst_n`` but before the reload is sent holds the reload until
+  its own release, and the reload then carries the reset values.
   The APB side sees the core's reset, and its end, through a two-flop ``pclk``
   synchronizer, up to three ``pclk`` edges late. An access that needs the core
   and has not been answered while the APB side sees the reset is not served.
