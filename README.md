@@ -216,10 +216,11 @@ Closed:
   run) and IR maps of both modes with their pictures, from r20;
   integration notes in `doc/integration.rst` with r19's figures, which r20
   repeats.
-- CI within 20 minutes: on this machine a clean clone of commit 40b1688
-  passed 10 of 10 in 801 s and one of commit bdee723 in 840 s, both at the
-  default eight cores on an idle machine; the landing CI of commit 29df47e
-  passed in 686 s;
+- CI within 20 minutes: on this machine a clean clone of commit c34ce24
+  passed 10 of 10 in 626 s, one of commit 40b1688 in 801 s and one of
+  commit bdee723 in 840 s, each at the default eight cores on an idle
+  machine; the landing CI of commit e0aad09 passed in 753 s and that of
+  commit 29df47e in 686 s;
   on the replaced machine a clean clone of commit e6074ca passed 10 of 10
   in 858 s at the default eight cores on an idle machine, and one of commit
   84d4fec in 1,774 s with four cores beside r20's detailed route;
